@@ -1,0 +1,144 @@
+Ulysses-MCR design review
+=========================
+
+The plan was reviewed before design work by reading it against the
+requirements: concrete cases were worked through it step by step, and its
+budgets were recomputed. Each row below is a fault that was shown with a
+failing case, the fix now in the specification, and the testbench run or flow
+run that covers it. A second reading of the plan added rows S1 to S4. Runs are
+named as the testbench's plusargs (``test=r1`` and so on) or as the flow run in
+the runs table.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 64-byte broadcast to 128 VFs rereads one bank for 128 cycles, and
+       beat 1 of a long frame waits on that bank until the write buffer fills
+       and ``s_axis_tready`` falls for about 115 cycles.
+     - serious
+     - A one-beat frame is written to both banks at row s*16, and each read of
+       it uses the bank that the previous read did not use.
+     - ``test=r1``, ``test=workload`` (write_gbps)
+   * - R2
+     - 64-byte frames at line rate with three or four copies need more than one
+       access per cycle of the single-port slot record macro.
+     - serious
+     - The egress holds the current frame's record in a register and reads the
+       macro once per frame.
+     - ``test=r2``
+   * - R3
+     - In an all-drop broadcast every cycle's read-modify-write takes the only
+       read port of the counter file, so a register read hangs or loses a
+       drop.
+     - serious
+     - A 2-bit pre-count and a pending-carry flag per VF, so the file is
+       updated once in four drops of a VF. The update takes the read port in
+       the cycle after its carry, and a register read takes it in the first
+       cycle without an update. This replaces "register reads first", which
+       let a read delay an update until a VF carried twice; with the update
+       first no drop can be lost, and a read waits at most one run of carries.
+     - ``test=r3``
+   * - R4
+     - With one bitmap of lookahead, back-to-back one-VF frames took two or
+       three cycles each, and a combinational table enable joined the loop.
+     - serious
+     - Bitmaps read ahead from a registered free count, counting the read in
+       flight, and the loop changes frame in the cycle after its last pick.
+       Three entries are needed (row S4).
+     - ``test=r4``, ``test=workload`` (decisions_per_cycle)
+   * - R5
+     - axil_rst_n alone cleared the request toggle while the acknowledge stayed
+       set, so the core saw a request of reset values; core_rst_n alone could
+       answer OKAY for a write that never happened.
+     - serious
+     - Each side sees the other's fan-out reset, both toggles clear while either
+       reset is active, a cut-off access ends with SLVERR, and core_rst_n lasts
+       at least 8 core cycles.
+     - ``test=resets``
+   * - R6
+     - The one-hot pick drove the mask clear and each VF's decrement through
+       local gates, so suppressing a copy needed a gate at all 128 decrement
+       enables.
+     - serious
+     - Three central qualifier nets (consume_credit, push_copy, count_drop)
+       kept through synthesis, with the encoded VF index in the same cycle and
+       slack left for a 7-bit compare.
+     - ECO run (not built yet)
+   * - R7
+     - A clock trunk to the middle of the north band left sinks up to 490 um of
+       route from the port, 420 to 465 ps at the slow corner.
+     - serious
+     - Trunk to the die centre on wide M7 and M6 with repeaters, then an H-tree.
+     - clock insertion and skew check after the tree (not built yet)
+   * - R8
+     - Over the macro row only M6 runs east-west, and stock straps leave too few
+       tracks for the crossing.
+     - minor
+     - No M6 straps over the row; register access to the group table through
+       the north band.
+     - global route congestion over the row (not built yet)
+   * - R9
+     - The timing budget assumed a 60 ps flop.
+     - minor
+     - Budgets recomputed with SDFHx1 (80 ps clock to QN, 24 ps setup).
+     - placed timing at the slow corner with scan flops
+   * - R10
+     - The flop count and outline were low: the write buffer alone is 2,048
+       flops, and the scan swap adds 25% to each flop's area.
+     - minor
+     - Ingress re-estimated, outline set from the area after the scan swap.
+     - first synthesis and floorplan
+   * - R11
+     - Register-clock chains would shift at 50 MHz with a divided shift clock.
+     - minor
+     - Both clock ports get the undivided 100 MHz shift clock.
+     - scan shift simulation (not built yet)
+   * - R12
+     - Credit overflow, oversize frames and the copy-queue-full stall were
+       undefined; a combinational full flag would put a 128-input OR in the
+       loop.
+     - minor
+     - Saturation and its order against a decrement specified, frames cut at
+       2,048 bytes, the loop stalls on a registered full flag.
+     - ``test=limits``
+   * - S1
+     - The egress reread the record only when the slot number changed. A frame
+       whose copies were all dropped frees its slot, and the next frame can get
+       the same slot, so its copy left with the old frame's length and source.
+     - serious
+     - The record is reloaded for every descriptor marked first, whatever its
+       slot number.
+     - ``test=limits`` (slot reuse)
+   * - S2
+     - The source VF and loopback flag had no load in the base loop, so
+       synthesis would remove them from the queue, lookahead and loop, and the
+       ECO would have to rebuild that storage.
+     - serious
+     - They travel with the frame into the copy descriptor, and the egress
+       drives ``m_axis_tid`` and ``m_axis_tuser`` from it.
+     - every run (egress side-band compared with the model)
+   * - S3
+     - A drop-counter read while a carry was pending returned counter plus
+       pre-count with the carry's four drops missing, so the count ran
+       backwards.
+     - serious
+     - The pending flag stays set until the counter write, is sampled with the
+       pre-count, and adds four to the returned value.
+     - ``test=r3``, ``test=limits``
+   * - S4
+     - Two lookahead entries are each held three cycles from issue to reuse, so
+       one-VF groups ran at two decisions in three cycles.
+     - serious
+     - Three lookahead entries. A wire stage added between the table and the
+       loop needs one more.
+     - ``test=r4``, ``test=workload``

@@ -1,0 +1,63 @@
+# Ulysses-MCR flow settings
+
+export DESIGN_NAME = ulysses_mcr
+export PLATFORM = asap7
+export MCR_FLOW_DIR = $(MCR_ROOT)/flow
+export VERILOG_FILES = $(MCR_RTL)
+export SDC_FILE = $(MCR_ROOT)/constraints/flow.sdc
+export MCR_SDC = $(MCR_ROOT)/constraints/flow.sdc
+
+# SRAM macros, each with one typical view
+MCR_MACROS = fakeram_256x128 fakeram_32x46 fakeram7_128x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MCR_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MCR_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners for every repair, with the macros' views in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# The first flavour gives the flops and clock buffers. DONT_USE_CELLS comes from the make command line.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HDL_FRONTEND = slang
+# The three qualifier gates of the pick loop stay whole, so that the ECO finds each net.
+# The front end names each instance's module after its path.
+export SYNTH_KEEP_MODULES = $(foreach gate,consume push drop,mcr_decision_gate$$ulysses_mcr.u_pick.u_$(gate)_gate)
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(MCR_FLOW_DIR)/scripts/floorplan_setup.tcl
+export MCR_CORE_UTILIZATION = 0.54
+export FOOTPRINT_TCL = $(MCR_FLOW_DIR)/scripts/place_pins.tcl
+export POST_FLOORPLAN_TCL = $(MCR_FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(MCR_FLOW_DIR)/scripts/place_macros.tcl
+export MCR_LANE_CHANNEL = 12.0
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MCR_TAP_DISTANCE = 25
+export PDN_TCL = $(MCR_FLOW_DIR)/scripts/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(MCR_FLOW_DIR)/scripts/stitch_scan.tcl
+export POST_DETAIL_PLACE_TCL = $(MCR_FLOW_DIR)/scripts/place_repair.tcl
+export MCR_SCAN_AXIL_CHAINS = 1
+
+# Clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MCR_FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(MCR_FLOW_DIR)/scripts/final_report.tcl

@@ -1,0 +1,16 @@
+# Timing repair after detailed placement
+
+# Read the constraints again, with their scan enable exceptions
+read_sdc $::env(MCR_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper -setup
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report both corners
+foreach corner {slow fast} {
+  puts [format "place_repair: %s corner, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}

@@ -1,0 +1,48 @@
+# Ulysses-MCR sign-off configuration
+
+include = "signoff/ulysses_mcr.limits.toml"
+design = "$design"
+
+# axil_clk is core_clk divided by two at the top, so the two keep a fixed phase
+related_clocks = [["core_clk", "axil_clk"]]
+
+[vars]
+design = "design.json"
+results = "build/flow/results/asap7/ulysses_mcr/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# Functional mode first, as the main mode
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The kit's fakeram model ORs writes, fakeram7_128x64 ships an empty stub and the fakeregfile model has other ports
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the 16 chains after global placement"
