@@ -19,7 +19,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 
 RESULTS = $(WORK_HOME)/results/asap7/ulysses_mcr/base
 
-.PHONY: synth floorplan place cts route final ci-place check-floorplan layout-image
+.PHONY: synth floorplan place cts route final ci-place check-floorplan check-flow layout-image
 
 synth:
 	$(ORFS) synth
@@ -42,6 +42,22 @@ final:
 ci-place:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 	$(MAKE) check-floorplan
+	$(MAKE) check-flow
+
+# Each mode's constraints on the placed design: names that match nothing (STA-0366), unconstrained
+# endpoints, macro legality and supply connections.
+CHECK_SDCS = flow.sdc func.sdc shift.sdc
+CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb
+
+check-flow:
+	@mkdir -p $(WORK_HOME)/checks
+	@set -e; for sdc in $(CHECK_SDCS); do \
+	  log=$(WORK_HOME)/checks/check_flow_$${sdc%.sdc}.log; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_flow.tcl MCR_ODB=$(CHECK_ODB) \
+	    MCR_SDC=$(CURDIR)/constraints/$$sdc > $$log 2>&1 || { grep -E "PASS|FAIL|Error" $$log; echo "check-flow: $$sdc failed"; exit 1; }; \
+	  grep -E "^(PASS|FAIL)" $$log; \
+	  if grep -q "STA-0366" $$log; then grep "STA-0366" $$log; echo "check-flow: $$sdc names objects that do not exist"; exit 1; fi; \
+	done
 
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl MCR_ODB=$(RESULTS)/3_3_place_gp.odb
@@ -51,3 +67,106 @@ layout-image:
 	klayout -zz -r $(CURDIR)/flow/scripts/save_layout.py -rd def_file=$(RESULTS)/3_place.odb.def \
 	  -rd image_file=$(WORK_HOME)/placed.png \
 	  -rd lefs_list="$$($(ORFS) --no-print-directory print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')"
+
+# Project checks that sign-off does not make
+# Each reads the final results unless given others, for example OWN_ODB=$(RESULTS)/3_place.odb.
+OWN_DIR ?= $(CURDIR)/build/checks
+OWN_RESULTS ?= $(RESULTS)
+OWN_ODB ?= $(OWN_RESULTS)/6_final.odb
+OWN_NETLIST ?= $(OWN_RESULTS)/6_final.v
+OWN_FLOORPLAN ?= $(OWN_RESULTS)/2_floorplan.odb
+OWN_SIGNOFF ?= $(CURDIR)/build/signoff/ulysses_mcr
+OWN_THREADS ?= 4
+OWN_CORNERS = slow fast typical
+OWN_MODES = func shift
+OWN_CHECKS = check-scan check-clock-latency check-clock-slew check-cells check-four-state
+
+# The kit's Liberty lists, as the flow sets them
+OWN_KIT = $(ORFS) --no-print-directory print-WC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES \
+  print-ADDITIONAL_LIBS print-PLATFORM_DIR | sed -n 's/^\([A-Z_]*\): \(.*\)$$/export \1="\2"/p'
+
+# Run one clock script in every mode at every corner.
+# Parasitics come from sign-off's extraction, else from the flow's 6_final.spef, else from a placement estimate.
+define own_clock_check
+	@mkdir -p $(OWN_DIR)/clock
+	@eval "$$($(OWN_KIT))"; failed=0; \
+	for mode in $(OWN_MODES); do for corner in $(OWN_CORNERS); do \
+	  case $$corner in slow) libs=$$WC_NLDM_LIB_FILES;; fast) libs=$$BC_NLDM_LIB_FILES;; *) libs=$$TC_NLDM_LIB_FILES;; esac; \
+	  spef=$$(ls $(OWN_SIGNOFF)/parasitics/$$corner*.spef $(OWN_RESULTS)/6_final.spef 2>/dev/null | head -1); \
+	  log=$(OWN_DIR)/clock/$(1)_$${mode}_$$corner.log; \
+	  echo "$(1): $$mode at $$corner, log $$log"; \
+	  MCR_ROOT=$(CURDIR) MCR_ODB=$(OWN_ODB) MCR_MODE=$$mode MCR_CORNER=$$corner MCR_SPEF=$$spef \
+	    MCR_LIBS="$$libs $$ADDITIONAL_LIBS" openroad -no_splash -threads $(OWN_THREADS) -exit \
+	    $(CURDIR)/scripts/$(1).tcl > $$log 2>&1 || { failed=1; grep -E "ERROR|Error" $$log | head -3; }; \
+	  grep -E "^($(1)|load):" $$log; \
+	done; done; \
+	if [ $$failed != 0 ]; then echo "$(1): FAIL"; exit 1; fi; echo "$(1): PASS"
+endef
+
+.PHONY: signoff signoff-own $(OWN_CHECKS)
+
+# Scan shift through every chain of the final netlist, with scan_en high
+# Seen to fail: a copy of the netlist with one flop's SI tied to 1'b0 (OWN_NETLIST=...) failed chain 6 from cycle 868.
+check-scan:
+	@mkdir -p $(OWN_DIR)/scan
+	@rm -f $(OWN_DIR)/scan/chains.txt $(OWN_DIR)/scan/scan_shift.log
+	@netlist=$(OWN_NETLIST); written=; \
+	if [ ! -f $$netlist ]; then netlist=$(OWN_DIR)/scan/ulysses_mcr.v; written=$$netlist; fi; \
+	MCR_ODB=$(OWN_ODB) MCR_CHECK_DIR=$(OWN_DIR)/scan MCR_NETLIST_OUT=$$written \
+	  openroad -no_splash -threads 1 -exit $(CURDIR)/scripts/scan_chains.tcl > $(OWN_DIR)/scan/chains.log 2>&1; \
+	status=$$?; grep "^scan_chains:" $(OWN_DIR)/scan/chains.log; \
+	if [ $$status != 0 ]; then echo "check-scan: FAIL"; exit 1; fi; \
+	eval "$$($(OWN_KIT))"; \
+	echo "check-scan: cell models from $$TC_NLDM_LIB_FILES"; \
+	TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func $$TC_NLDM_LIB_FILES; write_verilog -noattr $(OWN_DIR)/scan/cells.v" && \
+	echo "check-scan: simulating $$netlist" && \
+	iverilog -g2012 -o $(OWN_DIR)/scan/scan_shift.vvp $(CURDIR)/tests/scan_shift_tb.sv $$netlist $(OWN_DIR)/scan/cells.v \
+	  $(CURDIR)/tests/asap7_icg.v $(wildcard $(CURDIR)/tb/models/*.sv) && \
+	vvp -n $(OWN_DIR)/scan/scan_shift.vvp +chains=$(OWN_DIR)/scan/chains.txt > $(OWN_DIR)/scan/scan_shift.log 2>&1; \
+	grep "^scan_shift:" $(OWN_DIR)/scan/scan_shift.log; \
+	if grep -q "^scan_shift: PASS" $(OWN_DIR)/scan/scan_shift.log; then echo "check-scan: PASS"; else echo "check-scan: FAIL"; exit 1; fi
+
+# Insertion delay and skew at every sink
+# Seen to fail: the placed database 3_place.odb, which has no tree yet.
+check-clock-latency:
+	$(call own_clock_check,clock_latency)
+
+# Slew at every pin of the clock network
+# Seen to fail: the placed database 3_place.odb, whose unbuffered clock nets are far over 320 ps.
+check-clock-slew:
+	$(call own_clock_check,clock_slew)
+
+# SLVT share, starting utilization and outline
+# Seen to fail: a copy of the placed database with 40% of its cells swapped to their SLVT twins.
+check-cells:
+	@mkdir -p $(OWN_DIR)/cells
+	@MCR_ODB=$(OWN_ODB) MCR_FLOORPLAN_ODB=$(OWN_FLOORPLAN) openroad -no_splash -threads 1 -exit \
+	  $(CURDIR)/scripts/cell_mix.tcl > $(OWN_DIR)/cells/cell_mix.log 2>&1; \
+	status=$$?; grep "^cell_mix:" $(OWN_DIR)/cells/cell_mix.log; \
+	if [ $$status != 0 ]; then echo "check-cells: FAIL"; exit 1; fi; echo "check-cells: PASS"
+
+# Four-state reset simulation of the RTL in Icarus
+# Icarus cannot read the RTL's named struct patterns, so Yosys's slang front end elaborates it to plain Verilog first.
+check-four-state:
+	@mkdir -p $(OWN_DIR)/four_state
+	@rm -f $(OWN_DIR)/four_state/four_state.log
+	@TMPDIR=/tmp yosys -q -p "read_verilog -lib $(CURDIR)/tests/asap7_icg.v; \
+	  read_verilog -sv -lib $(wildcard $(CURDIR)/tb/models/*.sv); read_slang --top ulysses_mcr $(RTL_FILES); \
+	  bwmuxmap; bmuxmap; demuxmap; write_verilog -noattr $(OWN_DIR)/four_state/ulysses_mcr_rtl.v" && \
+	iverilog -g2012 -o $(OWN_DIR)/four_state/four_state.vvp $(CURDIR)/tests/four_state_tb.sv \
+	  $(OWN_DIR)/four_state/ulysses_mcr_rtl.v $(CURDIR)/tests/asap7_icg.v $(wildcard $(CURDIR)/tb/models/*.sv) && \
+	vvp -n $(OWN_DIR)/four_state/four_state.vvp > $(OWN_DIR)/four_state/four_state.log 2>&1; \
+	grep "^four_state:" $(OWN_DIR)/four_state/four_state.log; \
+	if grep -q "^four_state: PASS" $(OWN_DIR)/four_state/four_state.log; then echo "check-four-state: PASS"; \
+	else echo "check-four-state: FAIL"; exit 1; fi
+
+# Every project check, each run even when an earlier one fails
+signoff-own:
+	@failed=; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "signoff-own: FAIL$$failed"; exit 1; fi; echo "signoff-own: PASS"
+
+# The sign-off command on the final results, then the project checks
+signoff: final
+	@status=0; signoff run signoff/ulysses_mcr.toml || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status

@@ -31,7 +31,7 @@ Sizes
 ============================  ==========================================
 Item                          Value
 ============================  ==========================================
-VFs                           NUM_VF, 96 to 128 (default 128)
+VFs                           NUM_VF, 96 to 128 (96 in this revision)
 Staging slots                 16, each up to 32 beats (2,048 bytes)
 Staging memory                two banks of four 256x128 macros (32 KiB)
 Group table                   256 groups of a 128-bit VF bitmap

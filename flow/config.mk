@@ -40,7 +40,6 @@ export MCR_LANE_CHANNEL = 12.0
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-export MCR_TAP_DISTANCE = 25
 export PDN_TCL = $(MCR_FLOW_DIR)/scripts/pdn.tcl
 
 # Placement
@@ -50,9 +49,14 @@ export POST_DETAIL_PLACE_TCL = $(MCR_FLOW_DIR)/scripts/place_repair.tcl
 export MCR_SCAN_AXIL_CHAINS = 1
 
 # Clock tree and repair
+# BUFx12 in LVT throughout, and a BUFx24 at the root beside the clock ports in the south-west corner.
+# Levels are balanced because 74 clock gates split the core tree.
+export PRE_CTS_TCL = $(MCR_FLOW_DIR)/scripts/cts_setup.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MCR_FLOW_DIR)/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # Routing

@@ -3,7 +3,7 @@
 `timescale 1ns/1ps
 
 module mcr_model #(
-  parameter int NUM_VF = 128
+  parameter int NUM_VF = 96
 ) (
   input  logic         core_clk,
   input  logic         axil_clk,
@@ -496,6 +496,7 @@ module mcr_model #(
     int           out_length;
     int           out_index;
     logic [511:0] produced;
+    logic [63:0]  produced_keep;
     raw_entry_t   raw_next [RAW_DEPTH];
     int           raw_count_next;
 
@@ -1028,9 +1029,16 @@ module mcr_model #(
         end
       end
       if (produce) begin
+        // Zero the bytes outside tkeep
+        produced_keep = keep_of(out_length, out_index);
+        for (int k = 0; k < 64; k++) begin
+          if (!produced_keep[k]) begin
+            produced[k*8 +: 8] = 8'h00;
+          end
+        end
         out_valid <= 1'b1;
         out_data <= produced;
-        out_keep <= keep_of(out_length, out_index);
+        out_keep <= produced_keep;
         out_last <= (out_index == (out_length + 63) / 64 - 1);
         out_dest <= raw_head.copy.desc.vf;
         out_id <= raw_head.copy.desc.src;
@@ -1332,10 +1340,12 @@ module mcr_model #(
       endcase
 
       // Start the next transaction, writes first
+      // A write is ready only with both its address and its data, so a read taken while only one of them is
+      // held goes first.
       if (phase_next == PHASE_IDLE) begin
         if (aw_held_next && w_held_next) begin
           phase_next = PHASE_ACT_WRITE;
-        end else if (ar_held_next && !aw_held_next && !w_held_next) begin
+        end else if (ar_held_next) begin
           phase_next = PHASE_ACT_READ;
         end
       end

@@ -185,9 +185,9 @@ module mcr_regs #(
     ar_word <= s_axil_araddr[11:2];
   end
 
-  // Serve one transaction at a time, a write ahead of a read taken with it
+  // Serve one transaction at a time in the order they become ready, a write first at one edge
   assign start_write = ~busy & aw_held & w_held;
-  assign start_read = ~busy & ar_held & ~aw_held & ~w_held;
+  assign start_read = ~busy & ar_held & ~(aw_held & w_held);
   assign write_done = s_axil_bvalid & s_axil_bready;
   assign read_done = s_axil_rvalid & s_axil_rready;
 

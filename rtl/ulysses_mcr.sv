@@ -1,7 +1,7 @@
 // Ulysses-MCR top
 
 module ulysses_mcr #(
-  parameter int NUM_VF = 128
+  parameter int NUM_VF = 96
 ) (
   input  logic         core_clk,
   input  logic         axil_clk,

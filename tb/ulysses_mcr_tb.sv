@@ -4,8 +4,13 @@
 
 module ulysses_mcr_tb;
 
-  localparam int NUM_VF = 128;
+  localparam int NUM_VF = 96;
   localparam int WATCHDOG_CYCLES = 2_000_000;
+
+  // VFs kept without credit by the workload and the limits run
+  localparam int DRY_FIRST = NUM_VF - 8;
+  localparam int DRY_LAST = NUM_VF - 1;
+  localparam logic [127:0] LIVE_VFS = (128'd1 << NUM_VF) - 128'd1;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONFIG = 12'h004;
@@ -265,18 +270,10 @@ module ulysses_mcr_tb;
     return urange(0, 99) < percent;
   endfunction
 
-  // Compare every output with the model in every cycle
   // A variable bound keeps Verilator from unrolling the byte loops of the bench.
   int beat_bytes = 64;
 
-  function automatic logic [511:0] byte_mask(input logic [63:0] keep);
-    logic [511:0] mask;
-    for (int k = 0; k < beat_bytes; k++) begin
-      mask[8*k +: 8] = {8{keep[k]}};
-    end
-    return mask;
-  endfunction
-
+  // Compare every output with the model in every cycle
   always @(negedge core_clk) begin
     if (compare_on) begin
       checks <= checks + 1;
@@ -293,7 +290,7 @@ module ulysses_mcr_tb;
         if (dut_m_axis_tkeep !== mod_m_axis_tkeep) begin
           fail($sformatf("m_axis_tkeep dut %h model %h", dut_m_axis_tkeep, mod_m_axis_tkeep));
         end
-        if ((dut_m_axis_tdata & byte_mask(mod_m_axis_tkeep)) !== (mod_m_axis_tdata & byte_mask(mod_m_axis_tkeep))) begin
+        if (dut_m_axis_tdata !== mod_m_axis_tdata) begin
           fail($sformatf("m_axis_tdata dut %h model %h keep %h", dut_m_axis_tdata, mod_m_axis_tdata, mod_m_axis_tkeep));
         end
         if (dut_m_axis_tlast !== mod_m_axis_tlast) begin
@@ -336,28 +333,6 @@ module ulysses_mcr_tb;
       if (dut_scan_out !== 16'd0) begin
         fail($sformatf("scan_out dut %h expected 0", dut_scan_out));
       end
-    end
-  end
-
-  // Count the meeting cases of the limits run in the model, so that a case never reached fails
-  longint credit_meetings = 0;
-  longint pending_reads = 0;
-
-  always @(negedge core_clk) begin
-    int lowest;
-    if (compare_on && model.loop_valid && !model.copy_full && model.return_decode_valid) begin
-      lowest = -1;
-      for (int v = NUM_VF - 1; v >= 0; v--) begin
-        if (model.loop_mask[v]) begin
-          lowest = v;
-        end
-      end
-      if (lowest == int'(model.return_decode_vf) && model.queue_credit[lowest] != 0 && model.ring_credit[lowest] != 0) begin
-        credit_meetings++;
-      end
-    end
-    if (compare_on && model.access_busy && model.req_kind == 3'd4 && model.pending[model.req_index[6:0]]) begin
-      pending_reads++;
     end
   end
 
@@ -438,6 +413,7 @@ module ulysses_mcr_tb;
   longint bytes_accepted = 0;
   longint beats_accepted = 0;
   longint last_accept_cycle = 0;
+  longint frame_edge = 0;
 
   function automatic int frame_beats(input int length);
     return (length + 63) / 64;
@@ -539,6 +515,9 @@ module ulysses_mcr_tb;
       end
 
       source_take = s_axis_tvalid && dut_s_axis_tready;
+      if (source_take && source_beat == 0) begin
+        frame_edge = cycle + 1;
+      end
       if (source_take) begin
         beats_accepted++;
         last_accept_cycle = cycle;
@@ -745,6 +724,7 @@ module ulysses_mcr_tb;
   logic    return_abort = 1'b0;
   int      return_pointer = 0;
   int      return_idle_pct = 0;
+  longint  return_edge = 0;
 
   function automatic void account_return(input return_t item);
     longint outstanding;
@@ -803,6 +783,7 @@ module ulysses_mcr_tb;
       end
       return_take = cr_valid && dut_cr_ready;
       if (return_take) begin
+        return_edge = cycle + 1;
         item.vf = cr_vf;
         item.kind = cr_kind;
         item.count = cr_count;
@@ -832,6 +813,14 @@ module ulysses_mcr_tb;
   logic [11:0] unmapped_addresses [8] = '{12'h018, 12'h01C, 12'h030, 12'h3FC, 12'hC00, 12'hFFC, 12'h0FC, 12'h200};
 
   logic axil_abort = 1'b0;
+  longint read_address_edge = 0;
+
+  // Note the core edge at which each read address is taken
+  always @(posedge axil_clk) begin
+    if (s_axil_arvalid && dut_s_axil_arready) begin
+      read_address_edge = cycle + 1;
+    end
+  end
 
   task automatic axil_step();
     @(posedge axil_clk);
@@ -1214,6 +1203,11 @@ module ulysses_mcr_tb;
     bitmap = '0;
     bitmap[0] = 1'b1;
     bitmap[NUM_VF - 1] = 1'b1;
+    // Add bits above the last VF, which are stored but never decide
+    if (NUM_VF < 128) begin
+      bitmap[NUM_VF] = 1'b1;
+      bitmap[127] = 1'b1;
+    end
     write_group(GROUP_ENDS, bitmap);
     write_group(GROUP_READ, random_group(32, 1'b1));
     write_group(GROUP_FOUR, random_group(4, 1'b1));
@@ -1338,7 +1332,10 @@ module ulysses_mcr_tb;
       read_drops(v, drops_after);
       drops += drops_after - drops_before[v];
     end
-    members = $countones(group_mirror[first_group]) + vfs.size();
+    members = $countones(group_mirror[first_group] & LIVE_VFS);
+    foreach (vfs[i]) begin
+      members += $countones(group_mirror[vfs[i]] & LIVE_VFS);
+    end
     decisions = window_copies + drops;
     span = window_last - window_first + 1;
     rate = real'(decisions) / real'(span);
@@ -1360,7 +1357,7 @@ module ulysses_mcr_tb;
     int     vfs [];
     bring_up();
     replenish = 1'b1;
-    grant_all(16, 32, 120, 123);
+    grant_all(16, 32, DRY_FIRST, DRY_FIRST + 3);
 
     progress("port-rate traffic with the realistic mix");
     rate_limit = 1'b1;
@@ -1395,7 +1392,8 @@ module ulysses_mcr_tb;
     drain(200000);
 
     // Decision rate: one broadcast with dry VFs, then one-VF frames from the backlog
-    vfs = '{5, 120, 9, 121, 33, 33, 33, 122, 64, 7, 123, 100, 101, 102, 127};
+    vfs = '{5, DRY_FIRST, 9, DRY_FIRST + 1, 33, 33, 33, DRY_FIRST + 2, 64, 7, DRY_FIRST + 3, NUM_VF - 28, NUM_VF - 27,
+           NUM_VF - 26, NUM_VF - 1};
     decision_burst(GROUP_ALL, vfs, rate);
 
     // Read rate: 32 copies of a 1,518-byte frame, no tag insertion
@@ -1583,7 +1581,70 @@ module ulysses_mcr_tb;
     end
     progress("flood reads done");
     drain(100000);
+    carry_read_every_vf();
     check_counts("r3");
+  endtask
+
+
+  // Read every VF's counter while its own carry is pending
+  // A read called in cycle e+1 after a one-VF frame's edge e is seen in cycle e+4 or e+5, which are the carry's
+  // read cycle and the following one for a drop in cycle e+3.
+  task automatic carry_read_every_vf();
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [1:0]  response;
+    longint      seen_edge;
+    longint      drop_cycle;
+    longint      sample_cycle;
+    longint      expected;
+    int          edge_lead;
+    int          in_read_cycle;
+    edge_lead = 0;
+    in_read_cycle = 0;
+    for (int i = 0; i < 3 - int'((decided[0] - copies[0]) % 4); i++) begin
+      tx_queue.push_back(make_frame(14, GROUP_ALL, 0, 1'b0, 1'b0, 0));
+    end
+    drain(4000);
+    for (int v = 0; v < NUM_VF; v++) begin
+      if ((decided[v] - copies[v]) % 4 != 3) begin
+        fail($sformatf("VF %0d has %0d drops before its carry read, not three past a multiple of four", v,
+                       decided[v] - copies[v]));
+      end
+      // Take the frame at an odd edge, so the read is seen in the cycle in which the update holds the port
+      while ((cycle + edge_lead) % 2 != 0) begin
+        @(negedge core_clk);
+      end
+      seen_edge = frame_edge;
+      tx_queue.push_back(make_frame(14, v, 0, 1'b0, 1'b0, 0));
+      while (frame_edge == seen_edge) begin
+        @(negedge core_clk);
+      end
+      edge_lead = (edge_lead + int'(frame_edge % 2 == 0)) % 2;
+      while (cycle < frame_edge + 1) begin
+        @(negedge core_clk);
+      end
+      drop_cycle = frame_edge + 3;
+      expected = decided[v] - copies[v];
+      axil_read_raw(ADDR_DROP + 12'(8 * v), 0, low, response);
+      sample_cycle = read_address_edge + 2;
+      reg_read(ADDR_DROP + 12'(8 * v + 4), high);
+      if (sample_cycle != drop_cycle + 1 && sample_cycle != drop_cycle + 2) begin
+        fail($sformatf("VF %0d drop read seen in cycle %0d, outside the carry of the drop in cycle %0d", v,
+                       sample_cycle, drop_cycle));
+      end
+      if (sample_cycle == drop_cycle + 1) begin
+        in_read_cycle++;
+      end
+      if (response != OKAY || longint'({high, low}) != expected) begin
+        fail($sformatf("VF %0d drop read during its carry: %0d (%0d), expected %0d", v, {high, low}, response,
+                       expected));
+      end
+    end
+    progress($sformatf("every VF's counter read while its carry was pending, %0d of %0d in the carry's read cycle",
+                       in_read_cycle, NUM_VF));
+    if (in_read_cycle < NUM_VF - 1) begin
+      fail("the carry reads missed the cycle in which the update holds the counter port");
+    end
   endtask
 
   // Back-to-back one-VF groups, one decision per cycle
@@ -1608,7 +1669,293 @@ module ulysses_mcr_tb;
     if (worst < 1.0) begin
       fail($sformatf("back-to-back one-VF groups made %0.3f decisions per cycle", worst));
     end
+
+    // Pick every VF in two cycles in a row, so a copy must leave it eligible for the next pick
+    progress("two back-to-back picks on every VF");
+    vfs = new[14];
+    for (int first = 0; first < NUM_VF; first += 7) begin
+      for (int i = 0; i < 14; i++) begin
+        vfs[i] = (first + i / 2) % NUM_VF;
+      end
+      decision_burst(GROUP_ALL, vfs, rate);
+    end
     check_counts("r4");
+  endtask
+
+
+  // Credit returns for VFs at or above NUM_VF, and of count zero, change nothing
+  task automatic dead_return_checks();
+    int queue_before [NUM_VF];
+    int ring_before [NUM_VF];
+    int queue;
+    int ring;
+    return_t item;
+    for (int v = 0; v < NUM_VF; v++) begin
+      read_credits(v, queue_before[v], ring_before[v]);
+    end
+    for (int v = NUM_VF; v < 128; v++) begin
+      give_credit(v, urange(1, 1023), urange(1, 1023));
+    end
+    for (int v = 0; v < 4; v++) begin
+      item.vf = 7'(v);
+      item.kind = v[0];
+      item.count = 10'd0;
+      return_queue.push_back(item);
+    end
+    drain(2000);
+    for (int v = 0; v < NUM_VF; v++) begin
+      read_credits(v, queue, ring);
+      if (queue != queue_before[v] || ring != ring_before[v]) begin
+        fail($sformatf("returns above NUM_VF or of count 0 moved VF %0d from %0d/%0d to %0d/%0d", v,
+                       queue_before[v], ring_before[v], queue, ring));
+      end
+    end
+    progress($sformatf("returns to VFs %0d to 127 and of count 0 left every credit unchanged", NUM_VF));
+  endtask
+
+  // Sweep a credit return across the decrement of a pick on the same VF
+  // A pick in cycle e+3 after the first beat's edge e decrements at edge e+4, and a return taken at edge r is
+  // added at edge r+2, so the offset of the two edges is r-e-2.
+  task automatic credit_meeting_sweep();
+    int      queue_vf;
+    int      ring_vf;
+    int      queue;
+    int      ring;
+    int      expect_queue;
+    int      expect_ring;
+    longint  seen_edge;
+    longint  first_edge;
+    longint  offset;
+    int      same_edge_queue;
+    int      same_edge_ring;
+    return_t item;
+    same_edge_queue = 0;
+    same_edge_ring = 0;
+    for (int delay = 0; delay < 6; delay++) begin
+      queue_vf = 10 + 2 * delay;
+      ring_vf = queue_vf + 1;
+      give_credit(queue_vf, 255, 1023);
+      give_credit(ring_vf, 10, 1);
+      drain(2000);
+
+      // Meet the decrement of a saturated queue credit, where an early return is lost to saturation
+      seen_edge = frame_edge;
+      tx_queue.push_back(make_frame(64, queue_vf, 1, 1'b0, 1'b0, 0));
+      while (frame_edge == seen_edge) begin
+        @(negedge core_clk);
+      end
+      first_edge = frame_edge;
+      cycles(delay);
+      item.vf = 7'(queue_vf);
+      item.kind = 1'b0;
+      item.count = 10'd3;
+      return_queue.push_back(item);
+      drain(2000);
+      offset = return_edge - first_edge - 2;
+      expect_queue = (offset < 0) ? 254 : 255;
+      read_credits(queue_vf, queue, ring);
+      if (queue != expect_queue || ring != 1022) begin
+        fail($sformatf("VF %0d at 255/1023, return of 3 at offset %0d from the decrement: %0d/%0d, expected %0d/1022",
+                       queue_vf, offset, queue, ring, expect_queue));
+      end
+      if (offset == 0) begin
+        same_edge_queue++;
+      end
+
+      // Meet the pick that takes the last ring credit, so the next pick copies only if the return is in time
+      seen_edge = frame_edge;
+      tx_queue.push_back(make_frame(64, ring_vf, 1, 1'b0, 1'b0, 0));
+      tx_queue.push_back(make_frame(64, ring_vf, 1, 1'b0, 1'b0, 0));
+      while (frame_edge == seen_edge) begin
+        @(negedge core_clk);
+      end
+      first_edge = frame_edge;
+      cycles(delay);
+      item.vf = 7'(ring_vf);
+      item.kind = 1'b1;
+      item.count = 10'd1;
+      return_queue.push_back(item);
+      drain(2000);
+      if (frame_edge != first_edge + 1) begin
+        fail($sformatf("second frame to VF %0d taken at edge %0d, not right after %0d", ring_vf, frame_edge, first_edge));
+      end
+      offset = return_edge - first_edge - 2;
+      expect_queue = (offset <= 0) ? 8 : 9;
+      expect_ring = (offset <= 0) ? 0 : 1;
+      read_credits(ring_vf, queue, ring);
+      if (queue != expect_queue || ring != expect_ring) begin
+        fail($sformatf("VF %0d at 10/1, ring return of 1 at offset %0d from the first decrement: %0d/%0d, expected %0d/%0d",
+                       ring_vf, offset, queue, ring, expect_queue, expect_ring));
+      end
+      if (offset == 0) begin
+        same_edge_ring++;
+      end
+    end
+    progress($sformatf("credit return met a decrement at the same edge %0d times on a full queue credit, %0d on the last ring credit",
+                       same_edge_queue, same_edge_ring));
+    if (same_edge_queue == 0 || same_edge_ring == 0) begin
+      fail("the sweep never put a credit return at the edge of a decrement");
+    end
+  endtask
+
+  // Sweep a drop counter read across the carry of a VF without credit
+  // The fourth drop in cycle n = e+3 carries: the update reads the counter in cycle n+1 and the pending flag is
+  // set in cycles n+1 and n+2. The read request flips two core edges after its address is taken.
+  task automatic pending_read_sweep(input int vf);
+    longint      count;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [1:0]  response;
+    longint      seen_edge;
+    longint      drop_cycle;
+    longint      sample_cycle;
+    longint      expected;
+    int          in_carry_read;
+    int          in_pending;
+    in_carry_read = 0;
+    in_pending = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      read_drops(vf, count);
+      for (int i = 0; i < 3 - int'(count % 4); i++) begin
+        tx_queue.push_back(make_frame(14, vf, 1, 1'b0, 1'b0, 0));
+      end
+      drain(2000);
+      read_drops(vf, count);
+      while ((cycle % 2) != longint'(trial % 2)) begin
+        @(negedge core_clk);
+      end
+      seen_edge = frame_edge;
+      tx_queue.push_back(make_frame(14, vf, 1, 1'b0, 1'b0, 0));
+      while (frame_edge == seen_edge) begin
+        @(negedge core_clk);
+      end
+      drop_cycle = frame_edge + 3;
+      cycles(trial / 2);
+      axil_read_raw(ADDR_DROP + 12'(8 * vf), 0, low, response);
+      sample_cycle = read_address_edge + 2;
+      reg_read(ADDR_DROP + 12'(8 * vf + 4), high);
+      expected = count + ((sample_cycle > drop_cycle) ? 1 : 0);
+      if (response != OKAY || longint'({high, low}) != expected) begin
+        fail($sformatf("VF %0d drop read seen in cycle %0d, drop in cycle %0d: %0d (%0d), expected %0d", vf,
+                       sample_cycle, drop_cycle, {high, low}, response, expected));
+      end
+      if (sample_cycle == drop_cycle + 1) begin
+        in_carry_read++;
+      end
+      if (sample_cycle == drop_cycle + 2) begin
+        in_pending++;
+      end
+      drain(2000);
+    end
+    progress($sformatf("drop reads seen in the carry's read cycle %0d times, in its write cycle %0d times",
+                       in_carry_read, in_pending));
+    if (in_carry_read == 0 || in_pending == 0) begin
+      fail("the sweep never put a drop counter read on a pending carry");
+    end
+  endtask
+
+  // Register indices at or above NUM_VF read 0, ignore writes and alias to no VF
+  task automatic high_index_checks();
+    logic [31:0] data;
+    logic [1:0]  response;
+    int          vf;
+    int          alias_vf;
+    for (int k = 0; k < 3; k++) begin
+      vf = (k == 2) ? 127 : NUM_VF + k;
+      axil_write_raw(ADDR_VF_CONFIG + 12'(4 * vf), 32'h0003_FFFF, 4'hF, 0, response);
+      if (response != OKAY) begin
+        fail($sformatf("VF_CONFIG write of index %0d answered %0d", vf, response));
+      end
+      for (int region = 0; region < 3; region++) begin
+        logic [11:0] address;
+        address = (region == 0) ? ADDR_VF_CONFIG + 12'(4 * vf) : (region == 1) ? ADDR_CREDIT + 12'(4 * vf)
+                                                                                  : ADDR_DROP + 12'(8 * vf);
+        axil_read_raw(address, 0, data, response);
+        if (response != OKAY || data != 32'd0) begin
+          fail($sformatf("read of %h (index %0d) answered %0d with %h", address, vf, response, data));
+        end
+      end
+      for (int a = 0; a < 2; a++) begin
+        alias_vf = (a == 0) ? vf % 64 : vf - NUM_VF;
+        reg_read(ADDR_VF_CONFIG + 12'(4 * alias_vf), data);
+        if (data != {14'd0, mode_mirror[alias_vf], tci_mirror[alias_vf]}) begin
+          fail($sformatf("VF_CONFIG write of index %0d reached VF %0d", vf, alias_vf));
+        end
+      end
+    end
+    progress($sformatf("indices %0d, %0d and 127 read 0 and write nothing", NUM_VF, NUM_VF + 1));
+  endtask
+
+
+  // A write is ready only when both its address and its data are taken, so a read taken earlier goes first
+  task automatic read_past_open_write();
+    logic [31:0] data;
+    logic [1:0]  response;
+    logic        read_seen;
+    logic        write_seen;
+    logic        read_first;
+    logic [31:0] read_word;
+    reg_write(ADDR_GT_DATA, 32'hA5A5_0F0F);
+    gt_data_mirror[0] = 32'hA5A5_0F0F;
+
+    // Give address and read address at one edge, the data three edges later
+    s_axil_awaddr = ADDR_GT_DATA;
+    s_axil_wdata = 32'h1234_5678;
+    s_axil_wstrb = 4'hF;
+    s_axil_araddr = ADDR_GT_DATA;
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    read_seen = 1'b0;
+    write_seen = 1'b0;
+    read_first = 1'b0;
+    read_word = '0;
+    for (int step = 0; step < 20; step++) begin
+      s_axil_awvalid = (step == 0);
+      s_axil_arvalid = (step == 0);
+      s_axil_wvalid = (step == 3);
+      axil_step();
+      if (dut_s_axil_rvalid && !read_seen) begin
+        read_seen = 1'b1;
+        read_word = dut_s_axil_rdata;
+        read_first = !write_seen;
+      end
+      if (dut_s_axil_bvalid) begin
+        write_seen = 1'b1;
+      end
+    end
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    if (!read_seen || !write_seen || !read_first || read_word != 32'hA5A5_0F0F) begin
+      fail($sformatf("read taken with a write address and before its data: answered %b, first %b, data %h; write answered %b",
+                     read_seen, read_first, read_word, write_seen));
+    end
+    gt_data_mirror[0] = 32'h1234_5678;
+    reg_expect(ADDR_GT_DATA, 32'h1234_5678);
+
+    // Hold back the data of a write until a later read has its answer
+    s_axil_awaddr = ADDR_GT_DATA;
+    s_axil_wdata = 32'h0BAD_F00D;
+    s_axil_awvalid = 1'b1;
+    axil_step();
+    s_axil_awvalid = 1'b0;
+    axil_read_raw(ADDR_GT_DATA, 0, data, response);
+    if (response != OKAY || data != 32'h1234_5678) begin
+      fail($sformatf("read behind an open write address answered %0d with %h", response, data));
+    end
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    axil_step();
+    s_axil_wvalid = 1'b0;
+    for (int step = 0; step < 100 && !dut_s_axil_bvalid; step++) begin
+      axil_step();
+    end
+    if (!dut_s_axil_bvalid) begin
+      fail("write with its data held back never answered");
+    end
+    axil_step();
+    s_axil_bready = 1'b0;
+    gt_data_mirror[0] = 32'h0BAD_F00D;
+    reg_expect(ADDR_GT_DATA, 32'h0BAD_F00D);
   endtask
 
   // Limit cases
@@ -1649,16 +1996,20 @@ module ulysses_mcr_tb;
       fail($sformatf("returns over the maximum gave %0d/%0d", queue, ring));
     end
     credit_exact = 1'b0;
+    dead_return_checks();
 
-    progress("decrement and return on one VF at one edge");
-    grant_all(2, 2, 120, 127);
+    progress("credit return at the edge of a decrement");
+    credit_meeting_sweep();
+
+    progress("decrement and return on one VF at one edge under a broadcast");
+    grant_all(2, 2, DRY_FIRST, DRY_LAST);
     for (int shift = -3; shift <= 3; shift++) begin
       tx_queue.push_back(make_frame(64, GROUP_ALL, 0, 1'b0, 1'b0, 0));
       while (!source_take) begin
         @(negedge core_clk);
       end
       cycles(shift + 3);
-      for (int v = 0; v < 120; v++) begin
+      for (int v = 0; v < 128; v++) begin
         return_t item;
         item.vf = 7'(v);
         item.kind = v[0];
@@ -1669,7 +2020,7 @@ module ulysses_mcr_tb;
     end
 
     progress("one-beat, 2,048-byte and oversize frames");
-    grant_all(40, 80, 120, 127);
+    grant_all(40, 80, DRY_FIRST, DRY_LAST);
     for (int i = 0; i < 8; i++) begin
       tx_queue.push_back(make_frame(urange(4, 64), urange(0, NUM_VF - 1), 1, 1'b0, chance(50), 0));
       tx_queue.push_back(make_frame(urange(1, 3), urange(0, NUM_VF - 1), 1, 1'b0, 1'b0, 0));
@@ -1700,11 +2051,11 @@ module ulysses_mcr_tb;
     drain(2000);
     tx_queue.push_back(make_frame(100, 11, 1, 1'b0, 1'b0, 0));
     drain(2000);
-    tx_queue.push_back(make_frame(900, 125, 1, 1'b0, 1'b0, 0));
+    tx_queue.push_back(make_frame(900, DRY_LAST - 2, 1, 1'b0, 1'b0, 0));
     tx_queue.push_back(make_frame(1400, 13, 1, 1'b0, 1'b0, 0));
     drain(4000);
     bitmap = '0;
-    bitmap[126] = 1'b1;
+    bitmap[DRY_LAST - 1] = 1'b1;
     write_group(208, bitmap);
     tx_queue.push_back(make_frame(300, 15, 1, 1'b0, 1'b0, 0));
     drain(2000);
@@ -1713,24 +2064,9 @@ module ulysses_mcr_tb;
     drain(4000);
 
     progress("drop counter reads while a carry is pending");
-    for (int delay = 0; delay < 24; delay++) begin
-      for (int i = 0; i < 4; i++) begin
-        tx_queue.push_back(make_frame(14, 126, 1, 1'b0, 1'b0, 0));
-      end
-      while (tx_queue.size() > 0) begin
-        @(negedge core_clk);
-      end
-      cycles(delay % 12);
-      read_drops(126, count);
-      read_drops(125, count);
-    end
+    pending_read_sweep(DRY_LAST - 1);
     drain(4000);
     check_counts("limits traffic");
-    progress($sformatf("%0d decrements met a return on one VF, %0d counter read cycles met a pending carry",
-                       credit_meetings, pending_reads));
-    if (credit_meetings == 0 || pending_reads == 0) begin
-      fail("the limits run did not reach a decrement meeting a return, or a read meeting a pending carry");
-    end
 
     progress("register map edges");
     reg_write(ADDR_CONTROL, 32'h1);
@@ -1779,36 +2115,16 @@ module ulysses_mcr_tb;
     if (bitmap != group_mirror[GROUP_ENDS]) begin
       fail("group table read back differs");
     end
-    read_drops(126, count);
+    read_group(GROUP_HIGH, bitmap);
+    if (bitmap != group_mirror[GROUP_HIGH]) begin
+      fail("group table bits at or above NUM_VF did not read back as written");
+    end
+    high_index_checks();
+    read_drops(DRY_LAST - 1, count);
     reg_read(ADDR_DROP + 12'h4, data);
     if (data != count[63:32]) begin
       fail("DROP_HI of another VF does not give the latest snapshot");
     end
-
-    progress("read and write at one edge, read while a write is open");
-    s_axil_awaddr = ADDR_GT_DATA;
-    s_axil_wdata = 32'h1234_5678;
-    s_axil_wstrb = 4'hF;
-    s_axil_araddr = ADDR_GT_DATA;
-    s_axil_awvalid = 1'b1;
-    s_axil_arvalid = 1'b1;
-    s_axil_bready = 1'b1;
-    s_axil_rready = 1'b1;
-    axil_step();
-    s_axil_awvalid = 1'b0;
-    s_axil_arvalid = 1'b0;
-    axil_step();
-    axil_step();
-    s_axil_wvalid = 1'b1;
-    axil_step();
-    s_axil_wvalid = 1'b0;
-    repeat (12) begin
-      axil_step();
-    end
-    s_axil_bready = 1'b0;
-    s_axil_rready = 1'b0;
-    gt_data_mirror[0] = 32'h1234_5678;
-    reg_expect(ADDR_GT_DATA, 32'h1234_5678);
 
     progress("table writes during traffic");
     e2e_on = 1'b0;
@@ -1821,6 +2137,9 @@ module ulysses_mcr_tb;
       give_credit(urange(0, NUM_VF - 1), 5, 5);
     end
     drain(100000);
+
+    progress("read taken while a write has only its address");
+    read_past_open_write();
   endtask
 
   // Reset runs
@@ -1852,6 +2171,11 @@ module ulysses_mcr_tb;
     axil_read_raw(ADDR_CREDIT + 12'd20, 0, data, response);
     if (response != SLVERR) begin
       fail($sformatf("credit read right after core reset answered %0d", response));
+    end
+    // Check that an index above the last VF needs no core, so it answers OKAY while the core initializes
+    axil_read_raw(ADDR_CREDIT + 12'(4 * NUM_VF), 0, data, response);
+    if (response != OKAY || data != 32'd0) begin
+      fail($sformatf("credit read of index %0d during initialization answered %0d with %h", NUM_VF, response, data));
     end
     wait_init();
     start_epoch();

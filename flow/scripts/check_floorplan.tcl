@@ -213,13 +213,19 @@ set highest $::env(MAX_ROUTING_LAYER)
 result routing_layers [expr {$highest eq "M7" && $lowest in {M1 M2}}] "signals on $lowest to $highest, supply on M8 and M9"
 
 # Qualifier nets kept through synthesis and placement
+source $::env(MCR_FLOW_DIR)/scripts/qualifier_nets.tcl
 set missing {}
-foreach name {consume_credit push_copy count_drop} {
-  if {[$block findNet u_pick.$name] eq "NULL"} {
-    lappend missing $name
+set qualifier_names {}
+foreach gate {consume push drop} {
+  set net [qualifier_net $block $gate]
+  if {$net eq "NULL"} {
+    lappend missing $gate
+  } else {
+    lappend qualifier_names [$net getName]
   }
 }
-result qualifier_nets [expr {[llength $missing] == 0}] "u_pick nets missing: [expr {[llength $missing] ? $missing : {none}}]"
+set distinct [llength [lsort -unique $qualifier_names]]
+result qualifier_nets [expr {[llength $missing] == 0 && $distinct == 3}] "nets [join $qualifier_names {, }], missing: [expr {[llength $missing] ? $missing : {none}}]"
 
 # Return the next scan flop or scan output on a chain net, through any buffers or inverters
 proc chain_next {net depth} {

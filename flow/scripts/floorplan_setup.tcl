@@ -1,6 +1,7 @@
 # Floorplan setup
 
 source $::env(MCR_FLOW_DIR)/scripts/scan_cells.tcl
+source $::env(MCR_FLOW_DIR)/scripts/qualifier_nets.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -8,10 +9,10 @@ set dbu [$block getDefUnits]
 
 # Protect the pick loop's qualifier nets
 # Buffer removal would merge consume_credit into push_copy, and the ECO gates each of the three nets.
-foreach name {consume_credit push_copy count_drop} {
-  set net [$block findNet u_pick.$name]
+foreach gate {consume push drop} {
+  set net [qualifier_net $block $gate]
   if {$net eq "NULL"} {
-    utl::error FLW 900 "floorplan_setup: net u_pick.$name did not survive synthesis"
+    utl::error FLW 900 "floorplan_setup: the $gate qualifier gate did not survive synthesis"
   }
   $net setDoNotTouch 1
 }

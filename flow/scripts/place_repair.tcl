@@ -14,3 +14,6 @@ foreach corner {slow fast} {
   puts [format "place_repair: %s corner, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
     [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
 }
+
+# Connect the supply pins of the cells that repair added
+global_connect

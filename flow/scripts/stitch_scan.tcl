@@ -114,3 +114,6 @@ dict for {index chain} $chains {
   }
   puts [format "stitch_scan: chain %2d  %-8s %5d flops" $index $clock [llength $members]]
 }
+
+# Connect the supply pins of the cells that repair added
+global_connect

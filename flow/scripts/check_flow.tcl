@@ -1,0 +1,142 @@
+# Constraint, macro and supply checks on the placed design
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(MCR_ODB)
+puts "check_flow: [file tail $::env(MCR_ODB)] with [file tail $::env(MCR_SDC)]"
+
+set block [ord::get_db_block]
+set failures 0
+
+proc result {name passed detail} {
+  global failures
+  if {$passed} {
+    puts "PASS  $name: $detail"
+  } else {
+    puts "FAIL  $name: $detail"
+    incr failures
+  }
+}
+
+# Read the constraints; a name that matches nothing is counted by the caller from the STA-0366 warnings
+set ::clock_tree_built 0
+read_sdc $::env(MCR_SDC)
+
+# Return the clock gate that clocks a register instance, or an empty string
+proc gating_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] getName]
+      }
+    }
+  }
+  return ""
+}
+
+# Count unconstrained endpoints
+# With scan_en held at 1 (shift), OpenSTA passes no clock edge through an ICG whose SE is 1, so every
+# register behind a clock gate, and every pin or port that such registers alone drive, is listed as
+# unconstrained although the gate is open. Those are counted apart, and any other unconstrained endpoint fails the check.
+sta::redirect_string_begin
+check_setup -unconstrained_endpoints -verbose
+set unconstrained [string trim [sta::redirect_string_end]]
+set listed [lsearch -all -inline -regexp [split $unconstrained "\n"] {^\s+\S}]
+set gated 0
+set other {}
+foreach line $listed {
+  set name [string trim $line]
+  if {[$block findBTerm $name] ne "NULL"} {
+    set endpoint [get_ports $name]
+  } else {
+    set endpoint [get_pins $name]
+  }
+  # Explained when every startpoint in its fan-in is a register behind a clock gate
+  set starts [get_fanin -to $endpoint -startpoints_only -flat]
+  set explained [expr {[llength $starts] > 0}]
+  foreach start $starts {
+    if {[catch {sta::sta_to_db_inst [$start instance]} inst]} {
+      set inst "NULL"
+    }
+    if {$inst eq "NULL" || [gating_cell $inst] eq ""} {
+      set explained 0
+      break
+    }
+  }
+  if {$explained} {
+    incr gated
+  } else {
+    lappend other $name
+  }
+}
+result unconstrained_endpoints [expr {[llength $other] == 0}] "[llength $listed] listed, $gated behind a clock gate held open by scan_en, others: [expr {[llength $other] ? [lrange $other 0 5] : {none}}]"
+
+# Check that each macro is placed, fixed, inside the core, on the grid and clear of the others
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set illegal {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+  set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+  if {!($inside && $on_grid && $fixed)} {
+    lappend illegal "[$inst getName] (inside $inside, grid $on_grid, [$inst getPlacementStatus])"
+  }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  set a [[lindex $macros $i] getBBox]
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set b [[lindex $macros $j] getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      lappend illegal "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+    }
+  }
+}
+result macros [expr {[llength $macros] == 12 && [llength $illegal] == 0}] "[llength $macros] macros, illegal: [expr {[llength $illegal] ? [lrange $illegal 0 3] : {none}}]"
+
+# Check that every supply pin of every instance is on a supply net
+set open_supply {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend open_supply "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result supply_connections [expr {[llength $open_supply] == 0}] "[llength $open_supply] supply pins unconnected [lrange $open_supply 0 3]"
+
+# Check each supply net's grid
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    result grid_$net_name 0 "no net $net_name"
+    continue
+  }
+  set status [catch {check_power_grid -net $net_name} message]
+  result grid_$net_name [expr {$status == 0}] [expr {$status ? $message : "every instance reaches the grid"}]
+}
+
+if {$failures > 0} {
+  puts "check_flow: $failures checks failed"
+  exit 1
+}
+puts "check_flow: all checks passed"

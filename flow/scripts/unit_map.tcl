@@ -1,0 +1,32 @@
+# Instance boxes by unit, for the layout picture
+
+read_db $::env(MCR_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set out [open $::env(MCR_BOXES) w]
+set die [$block getDieArea]
+puts $out [format "die,%.3f,%.3f,%.3f,%.3f" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+
+# Write one line per instance: kind, unit, box in um
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock]} {
+    set kind macro
+  } elseif {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    continue
+  } elseif {[regexp {^(DFF|SDF|ICG|DHL|DLL)} [$master getName]]} {
+    set kind flop
+  } else {
+    set kind logic
+  }
+  regexp {^(u_[a-z_]+)} $name unit
+  if {![info exists unit] || ![regexp {^u_} $name]} {
+    set unit top
+  }
+  set box [$inst getBBox]
+  puts $out [format "%s,%s,%.3f,%.3f,%.3f,%.3f" $kind $unit [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  unset unit
+}
+close $out
+puts "unit_map: wrote $::env(MCR_BOXES)"
