@@ -40,14 +40,14 @@ final:
 	$(ORFS) final
 
 ci-place:
-	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) $(RESULTS)/3_place.odb
 	$(MAKE) check-floorplan
 	$(MAKE) check-flow
 
 # Each mode's constraints on the placed design: names that match nothing (STA-0366), unconstrained
 # endpoints, macro legality and supply connections.
 CHECK_SDCS = flow.sdc func.sdc shift.sdc
-CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb
+CHECK_ODB ?= $(RESULTS)/3_place.odb
 
 check-flow:
 	@mkdir -p $(WORK_HOME)/checks
@@ -60,7 +60,7 @@ check-flow:
 	done
 
 check-floorplan:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl MCR_ODB=$(RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl MCR_ODB=$(CHECK_ODB)
 
 layout-image:
 	$(ORFS) 3_place.odb.def

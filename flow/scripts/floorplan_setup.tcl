@@ -50,8 +50,20 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 # Rows come in groups of eight (2.16 um), the common pitch of the rows and of the macros' M4 pins,
 # so that macros can sit flush with the south and north core edges.
 set row_group [expr {8 * $row_height}]
-set core_height [expr {$row_group * round(sqrt($core_area / 2.0) / $row_group)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+# Keep the core at exactly 2:1 and take the height, in whole row groups, whose area comes nearest the utilization.
+set core_height 0.0
+set best_error 1.0
+set groups [expr {int(sqrt($core_area / 2.0) / $row_group)}]
+foreach count [list [expr {$groups - 1}] $groups [expr {$groups + 1}] [expr {$groups + 2}]] {
+  set height [expr {$row_group * $count}]
+  set width [expr {$site_width * round(2.0 * $height / $site_width)}]
+  set error [expr {abs(($cell_area + $macro_area) / ($width * $height) - $utilization)}]
+  if {$error < $best_error} {
+    set best_error $error
+    set core_height $height
+    set core_width $width
+  }
+}
 
 # Leave a margin between die and core for the pins
 set margin_x [expr {$site_width * 25}]

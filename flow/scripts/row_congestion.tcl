@@ -1,0 +1,66 @@
+# M6 use over the staging row
+
+# Find the row from the macros that stand on the south core edge
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_x_min 1e12
+set row_x_max 0
+set row_y_max 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] - [$core yMin] > 5000} {
+    continue
+  }
+  set row_x_min [expr {min($row_x_min, [$box xMin])}]
+  set row_x_max [expr {max($row_x_max, [$box xMax])}]
+  set row_y_max [expr {max($row_y_max, [$box yMax])}]
+}
+set units [$block getDbUnitsPerMicron]
+set layer [[ord::get_db_tech] findLayer M6]
+set pitch [$layer getPitch]
+
+# Collect the M6 guides that run over the row
+set spans {}
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    if {[$guide getLayer] ne $layer} {
+      continue
+    }
+    set box [$guide getBox]
+    if {[$box yMin] >= $row_y_max || [$box xMax] <= $row_x_min || [$box xMin] >= $row_x_max} {
+      continue
+    }
+    lappend spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+}
+
+# Count crossings of each gcell row at columns 5 um apart
+set band_edges [lsort -integer -unique [concat [$core yMin] [lsearch -all -inline -integer -filter {} [[$block getGCellGrid] getGridY] *] $row_y_max]]
+set band_edges [lmap y $band_edges {expr {$y >= [$core yMin] && $y <= $row_y_max ? $y : [continue]}}]
+set worst 0.0
+set total_use 0
+set total_tracks 0
+for {set band 0} {$band < [llength $band_edges] - 1} {incr band} {
+  set y_low [lindex $band_edges $band]
+  set y_high [lindex $band_edges [expr {$band + 1}]]
+  set tracks [expr {($y_high - $y_low) / $pitch}]
+  for {set x [expr {$row_x_min + 2500}]} {$x < $row_x_max} {incr x 5000} {
+    set use 0
+    foreach span $spans {
+      lassign $span x_low x_high s_low s_high
+      if {$x_low <= $x && $x_high >= $x && $s_low < $y_high && $s_high > $y_low} {
+        incr use
+      }
+    }
+    set worst [expr {max($worst, double($use) / $tracks)}]
+    incr total_use $use
+    set total_tracks [expr {$total_tracks + $tracks}]
+  }
+}
+puts [format "row_congestion: staging row %.1f to %.1f um by %.1f um, %d M6 guides over it" \
+  [expr {double($row_x_min) / $units}] [expr {double($row_x_max) / $units}] [expr {double($row_y_max) / $units}] [llength $spans]]
+puts [format "row_congestion: M6 use over the row, mean %.0f%%, worst gcell %.0f%%" \
+  [expr {100.0 * $total_use / max($total_tracks, 1)}] [expr {100.0 * $worst}]]
