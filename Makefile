@@ -63,10 +63,8 @@ check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl MCR_ODB=$(CHECK_ODB)
 
 layout-image:
-	$(ORFS) 3_place.odb.def
-	klayout -zz -r $(CURDIR)/flow/scripts/save_layout.py -rd def_file=$(RESULTS)/3_place.odb.def \
-	  -rd image_file=$(WORK_HOME)/placed.png \
-	  -rd lefs_list="$$($(ORFS) --no-print-directory print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')"
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/unit_map.tcl MCR_ODB=$(RESULTS)/3_place.odb MCR_BOXES=$(WORK_HOME)/placed_boxes.csv
+	python3 $(CURDIR)/flow/scripts/unit_map.py $(WORK_HOME)/placed_boxes.csv $(WORK_HOME)/placed.png
 
 # Project checks that sign-off does not make
 # Each reads the final results unless given others, for example OWN_ODB=$(RESULTS)/3_place.odb.
@@ -76,6 +74,7 @@ OWN_ODB ?= $(OWN_RESULTS)/6_final.odb
 OWN_NETLIST ?= $(OWN_RESULTS)/6_final.v
 OWN_FLOORPLAN ?= $(OWN_RESULTS)/2_floorplan.odb
 OWN_SIGNOFF ?= $(CURDIR)/build/signoff/ulysses_mcr
+OWN_SPEF ?= auto
 OWN_THREADS ?= 4
 OWN_CORNERS = slow fast typical
 OWN_MODES = func shift
@@ -87,12 +86,14 @@ OWN_KIT = $(ORFS) --no-print-directory print-WC_NLDM_LIB_FILES print-BC_NLDM_LIB
 
 # Run one clock script in every mode at every corner.
 # Parasitics come from sign-off's extraction, else from the flow's 6_final.spef, else from a placement estimate.
+# OWN_SPEF names one file for every corner instead, and OWN_SPEF= forces the estimate.
 define own_clock_check
 	@mkdir -p $(OWN_DIR)/clock
 	@eval "$$($(OWN_KIT))"; failed=0; \
 	for mode in $(OWN_MODES); do for corner in $(OWN_CORNERS); do \
 	  case $$corner in slow) libs=$$WC_NLDM_LIB_FILES;; fast) libs=$$BC_NLDM_LIB_FILES;; *) libs=$$TC_NLDM_LIB_FILES;; esac; \
-	  spef=$$(ls $(OWN_SIGNOFF)/parasitics/$$corner*.spef $(OWN_RESULTS)/6_final.spef 2>/dev/null | head -1); \
+	  spef=$(OWN_SPEF); \
+	  if [ "$$spef" = auto ]; then spef=$$(ls $(OWN_SIGNOFF)/parasitics/$$corner*.spef $(OWN_RESULTS)/6_final.spef 2>/dev/null | head -1); fi; \
 	  log=$(OWN_DIR)/clock/$(1)_$${mode}_$$corner.log; \
 	  echo "$(1): $$mode at $$corner, log $$log"; \
 	  MCR_ROOT=$(CURDIR) MCR_ODB=$(OWN_ODB) MCR_MODE=$$mode MCR_CORNER=$$corner MCR_SPEF=$$spef \
@@ -106,7 +107,8 @@ endef
 .PHONY: signoff signoff-own $(OWN_CHECKS)
 
 # Scan shift through every chain of the final netlist, with scan_en high
-# Seen to fail: a copy of the netlist with one flop's SI tied to 1'b0 (OWN_NETLIST=...) failed chain 6 from cycle 868.
+# Seen to fail: a copy of the placed netlist with one flop's SI tied to 1'b0, given as OWN_NETLIST, failed chain 7
+# from cycle 821 on.
 check-scan:
 	@mkdir -p $(OWN_DIR)/scan
 	@rm -f $(OWN_DIR)/scan/chains.txt $(OWN_DIR)/scan/scan_shift.log
@@ -137,7 +139,7 @@ check-clock-slew:
 	$(call own_clock_check,clock_slew)
 
 # SLVT share, starting utilization and outline
-# Seen to fail: a copy of the placed database with 40% of its cells swapped to their SLVT twins.
+# Seen to fail: a copy of the placed database with two in five LVT cells swapped to their SLVT twins (45.6% SLVT).
 check-cells:
 	@mkdir -p $(OWN_DIR)/cells
 	@MCR_ODB=$(OWN_ODB) MCR_FLOORPLAN_ODB=$(OWN_FLOORPLAN) openroad -no_splash -threads 1 -exit \

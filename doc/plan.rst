@@ -288,15 +288,18 @@ same cycle as the encoded VF index *v*:
 ==============  ==============================================================
 Net             Effect at edge *n+1*
 ==============  ==============================================================
-consume_credit  both credits of VF *v* decrease by one
+consume_credit  both credits of VF *v* decrease by one if both are nonzero
 push_copy       a descriptor (slot, *v*, source VF, loopback, first) enters
                 the copy queue, and the slot's reference count rises by one
 count_drop      VF *v*'s drop pre-count rises by one
 ==============  ==============================================================
 
-In the base revision consume_credit and push_copy are equal and count_drop is
-their complement within a decision. They stay separate nets through synthesis
-so that the ECO can gate them.
+consume_credit is high in every decision cycle, and each VF of the credit bank
+ands it with its own eligibility flag and the one-hot pick. The decrement thus
+needs no OR over the flags, and the wide fan-out of the net starts early in the
+cycle. push_copy is high for a copy and count_drop for a drop. The three stay
+separate nets through synthesis, each from a gate of its own, so that the ECO
+can gate each of them.
 
 *first* is set on the first descriptor pushed for a frame. The copy queue is a
 FIFO of four descriptors. Its full register is loaded at each edge with 1 when

@@ -49,19 +49,22 @@ export POST_DETAIL_PLACE_TCL = $(MCR_FLOW_DIR)/scripts/place_repair.tcl
 export MCR_SCAN_AXIL_CHAINS = 1
 
 # Clock tree and repair
-# BUFx12 in LVT throughout, and a BUFx24 at the root beside the clock ports in the south-west corner.
-# Levels are balanced because 74 clock gates split the core tree.
+# The tree is built of LVT BUFx12 with a BUFx24 at each root.
 export PRE_CTS_TCL = $(MCR_FLOW_DIR)/scripts/cts_setup.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MCR_FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
+# Repair works on the worst tenth of the failing endpoints in each stage. Every endpoint took about
+# 6 s at this size, so a full pass over the 1,900 of the first tree would take hours.
+export TNS_END_PERCENT = 10
 export SETUP_SLACK_MARGIN = 0
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(MCR_FLOW_DIR)/scripts/row_congestion.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(MCR_FLOW_DIR)/scripts/final_report.tcl

@@ -144,7 +144,7 @@ module mcr_credit_bank #(
                              && (ring_return ? return_take_any : ring_credit[v] != 10'd1);
 
     // Select late with the one-hot pick
-    assign take = consume_credit & pick_onehot[v];
+    assign take = consume_credit & pick_onehot[v] & eligible[v];
 
     always_ff @(posedge clk) begin
       if (rst) begin

@@ -64,6 +64,7 @@ module mcr_pick #(
   logic              mask_any;
   logic              mask_multi;
   logic              hit;
+  logic              decide_ready;
   logic              decide;
 
   // Pad the mask to whole groups
@@ -150,13 +151,15 @@ module mcr_pick #(
   assign hit = |(group_first & group_hit);
 
   // Qualify the decision
-  // Each qualifier has a gate of its own, kept whole by synthesis, so that the two equal nets of the
-  // base revision stay apart and the ECO can gate each one.
-  assign decide = frame_valid & ~cq_full & mask_any;
+  // Each qualifier has a gate of its own, kept whole by synthesis, so that the ECO can gate each one.
+  // consume_credit leaves out the eligibility: each VF ands it with its own flag and the one-hot pick,
+  // so the 96-way fan-out of the credit bank does not wait for the OR over the flags.
+  assign decide_ready = frame_valid & ~cq_full;
+  assign decide = decide_ready & mask_any;
 
   mcr_decision_gate u_consume_gate (
-    .decide   (decide),
-    .outcome  (hit),
+    .decide   (decide_ready),
+    .outcome  (mask_any),
     .qualifier(consume_credit)
   );
 

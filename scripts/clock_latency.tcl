@@ -2,14 +2,6 @@
 
 source [file join $::env(MCR_ROOT) scripts load_corner.tcl]
 
-# Lift the shift mode's case analysis on scan_en for this measurement
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so the gated sinks would have no clock.
-# scan_en reaches the clock network only at the gates' SE pins, so the arrivals are those of the shift clock tree.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  puts "clock_latency: case analysis on scan_en lifted, the gates pass the clock as they do in shift"
-}
-
 # Limits from the specification, section Budgets
 set max_insertion_ps 350.0
 set max_skew_ps 80.0

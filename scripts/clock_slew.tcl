@@ -17,17 +17,22 @@ if {$clock_path_limits == 0} {
 
 # Collect the clock network: clock ports and every leaf pin that a clock reaches
 # get_pins without -hierarchical would miss the flat names that carry dots and brackets.
+# The outputs of the tree builder's dummy loads drive nothing, so they are counted and left out.
 set clock_pins [dict create]
 set nets [dict create]
+set floating 0
 foreach pin [concat [get_pins -hierarchical *] [sta::find_port_pins_matching * 0 0]] {
   if {![sta::is_clock $pin]} continue
-  dict set clock_pins [get_full_name $pin] 1
   set net [$pin net]
   if {$net ne "NULL"} {
     dict set nets [get_full_name $net] $net
+  } elseif {![$pin is_top_level_port]} {
+    incr floating
+    continue
   }
+  dict set clock_pins [get_full_name $pin] 1
 }
-puts "clock_slew: [dict size $clock_pins] clock network pins on [dict size $nets] nets"
+puts "clock_slew: [dict size $clock_pins] clock network pins on [dict size $nets] nets, $floating unconnected outputs left out"
 
 # Read the slew and its limit (Liberty and SDC, as the timer applies them) at every pin of those nets
 set checked 0

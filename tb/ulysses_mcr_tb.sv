@@ -38,6 +38,13 @@ module ulysses_mcr_tb;
   localparam int GROUP_FOUR = 205;
   localparam int GROUP_THREE = 206;
   localparam int GROUP_HIGH = 207;
+  localparam int GROUP_ODD = 209;
+
+  // Steps of the last-credit pairs: credits at the first pick, and the return that meets it (-1 none, 0 queue, 1 ring)
+  localparam int PAIR_STEPS = 17;
+  localparam int PAIR_QUEUE [PAIR_STEPS] = '{1, 1, 0, 1, 3, 3, 3, 3, 3, 5, 9, 17, 33, 65, 129, 255, 255};
+  localparam int PAIR_RING [PAIR_STEPS] = '{3, 3, 3, 3, 1, 1, 1, 0, 3, 5, 9, 17, 33, 65, 129, 257, 513};
+  localparam int PAIR_MEET [PAIR_STEPS] = '{-1, 1, 0, 0, -1, 0, 1, 1, -1, -1, -1, -1, -1, -1, -1, -1, -1};
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -332,6 +339,24 @@ module ulysses_mcr_tb;
       end
       if (dut_scan_out !== 16'd0) begin
         fail($sformatf("scan_out dut %h expected 0", dut_scan_out));
+      end
+    end
+  end
+
+  // Pick cycles of the model's loop, the last two of each VF
+  longint pick_cycle [NUM_VF] = '{default: -1};
+  longint pick_before [NUM_VF] = '{default: -1};
+
+  always @(negedge core_clk) begin
+    logic found;
+    found = 1'b0;
+    if (model.loop_valid && !model.copy_full) begin
+      for (int v = 0; v < NUM_VF; v++) begin
+        if (model.loop_mask[v] && !found) begin
+          found = 1'b1;
+          pick_before[v] = pick_cycle[v];
+          pick_cycle[v] = cycle;
+        end
       end
     end
   end
@@ -1647,6 +1672,157 @@ module ulysses_mcr_tb;
     end
   endtask
 
+  // Two picks of each VF in back-to-back cycles around its last credit
+  // A broadcast to the other parity's VFs keeps the loop busy while the one-VF frames queue up. With the holder's
+  // first beat at edge e and H VFs in its group, the first pick of pair i is in cycle d = e+3+H+2i. A return taken
+  // at edge d-1 is added at edge d+1 together with the first pick's decrement, so the second pick sees both.
+  task automatic last_credit_burst(input int step, input int holder, input int vfs [], inout int second_copies,
+                                   inout int second_drops);
+    int      v;
+    int      queue;
+    int      ring;
+    int      holder_picks;
+    longint  seen_edge;
+    longint  first_edge;
+    longint  first_pick;
+    longint  return_at;
+    return_t item;
+
+    // Set the credits each VF holds at its first pick
+    foreach (vfs[i]) begin
+      v = vfs[i];
+      queue = int'(returned_queue[v] - copies[v]);
+      ring = int'(returned_ring[v] - copies[v]);
+      if (queue > PAIR_QUEUE[step] || ring > PAIR_RING[step]) begin
+        fail($sformatf("VF %0d holds %0d/%0d, above the %0d/%0d of pair step %0d", v, queue, ring,
+                       PAIR_QUEUE[step], PAIR_RING[step], step));
+      end
+      give_credit(v, PAIR_QUEUE[step] - queue, PAIR_RING[step] - ring);
+    end
+
+    // End on a return to a VF above NUM_VF, which changes no credit
+    // The bank keeps the last return's count in its decode register and its take logic reads it in every cycle,
+    // so the steps without a return at the pick run once after a count of one and once after a larger count.
+    if (NUM_VF < 128) begin
+      item.vf = 7'd127;
+      item.kind = 1'(urange(0, 1));
+      item.count = 10'((step >= 8) ? 1 : urange(2, 1023));
+      return_queue.push_back(item);
+    end
+    while (return_queue.size() > 0 || cr_valid) begin
+      @(negedge core_clk);
+    end
+    cycles(3);
+
+    // Queue the holder and two one-beat frames per VF
+    holder_picks = $countones(group_mirror[holder] & LIVE_VFS);
+    seen_edge = frame_edge;
+    tx_queue.push_back(make_frame(60, holder, 3, 1'b0, 1'b0, 0));
+    foreach (vfs[i]) begin
+      tx_queue.push_back(make_frame(urange(14, 60), vfs[i], 5, 1'b1, 1'b0, 0));
+      tx_queue.push_back(make_frame(urange(14, 60), vfs[i], 5, 1'b1, 1'b0, 0));
+    end
+    while (frame_edge == seen_edge) begin
+      @(negedge core_clk);
+    end
+    first_edge = frame_edge;
+
+    // Put a return of one on the edge of each first pick
+    if (PAIR_MEET[step] >= 0) begin
+      foreach (vfs[i]) begin
+        return_at = first_edge + 2 + longint'(holder_picks) + 2 * i;
+        if (cycle > return_at - 2) begin
+          fail($sformatf("return for VF %0d due at edge %0d, too late in cycle %0d", vfs[i], return_at, cycle));
+        end
+        while (cycle < return_at - 2) begin
+          @(negedge core_clk);
+        end
+        // Queue it after the edge, so the driver puts it on the port at the next falling edge
+        @(posedge core_clk);
+        item.vf = 7'(vfs[i]);
+        item.kind = 1'(PAIR_MEET[step]);
+        item.count = 10'd1;
+        return_queue.push_back(item);
+        cycles(2);
+        if (return_edge != return_at) begin
+          fail($sformatf("return for VF %0d taken at edge %0d, expected %0d", vfs[i], return_edge, return_at));
+        end
+      end
+    end
+    drain(4000);
+
+    // Check the picks' cycles and the credits left
+    foreach (vfs[i]) begin
+      v = vfs[i];
+      first_pick = first_edge + 3 + longint'(holder_picks) + 2 * i;
+      if (pick_before[v] != first_pick || pick_cycle[v] != first_pick + 1) begin
+        fail($sformatf("VF %0d picked in cycles %0d and %0d, expected %0d and %0d", v, pick_before[v],
+                       pick_cycle[v], first_pick, first_pick + 1));
+      end
+      queue = PAIR_QUEUE[step];
+      ring = PAIR_RING[step];
+      if (queue > 0 && ring > 0) begin
+        queue--;
+        ring--;
+      end
+      if (PAIR_MEET[step] == 0) begin
+        queue++;
+      end else if (PAIR_MEET[step] == 1) begin
+        ring++;
+      end
+      if (queue > 0 && ring > 0) begin
+        queue--;
+        ring--;
+        second_copies++;
+      end else begin
+        second_drops++;
+      end
+      begin
+        int read_queue;
+        int read_ring;
+        read_credits(v, read_queue, read_ring);
+        if (read_queue != queue || read_ring != ring) begin
+          fail($sformatf("VF %0d after two picks from %0d/%0d (pair step %0d): credits %0d/%0d, expected %0d/%0d", v,
+                         PAIR_QUEUE[step], PAIR_RING[step], step, read_queue, read_ring, queue, ring));
+        end
+      end
+    end
+  endtask
+
+  task automatic last_credit_pairs();
+    logic [127:0] bitmap;
+    int           vfs [];
+    int           count;
+    int           second_copies;
+    int           second_drops;
+    string        meet;
+    for (int v = 0; v < 128; v++) begin
+      bitmap[v] = (v % 2) == 1;
+    end
+    write_group(GROUP_ODD, bitmap);
+    for (int step = 0; step < PAIR_STEPS; step++) begin
+      second_copies = 0;
+      second_drops = 0;
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int first = parity; first < NUM_VF; first += 14) begin
+          count = 0;
+          for (int v = first; v < NUM_VF && v < first + 14; v += 2) begin
+            count++;
+          end
+          vfs = new[count];
+          foreach (vfs[i]) begin
+            vfs[i] = first + 2 * i;
+          end
+          last_credit_burst(step, (parity == 0) ? GROUP_ODD : GROUP_EVEN, vfs, second_copies, second_drops);
+        end
+      end
+      meet = (PAIR_MEET[step] == 0) ? ", queue return at the first pick"
+           : (PAIR_MEET[step] == 1) ? ", ring return at the first pick" : "";
+      progress($sformatf("pairs from %0d/%0d%s: second pick copied on %0d VFs, dropped on %0d", PAIR_QUEUE[step],
+                         PAIR_RING[step], meet, second_copies, second_drops));
+    end
+  endtask
+
   // Back-to-back one-VF groups, one decision per cycle
   task automatic run_r4();
     real worst;
@@ -1680,6 +1856,14 @@ module ulysses_mcr_tb;
       decision_burst(GROUP_ALL, vfs, rate);
     end
     check_counts("r4");
+
+    // Restart from zero credits for the pairs around the last credit
+    progress("core reset, then two picks in a row on every VF around its last credit");
+    reset_core_alone(8);
+    wait_init();
+    start_epoch();
+    last_credit_pairs();
+    check_counts("r4 last-credit pairs");
   endtask
 
 

@@ -38,25 +38,43 @@ foreach net [$block getNets] {
 }
 
 # Count crossings of each gcell row at columns 5 um apart
-set band_edges [lsort -integer -unique [concat [$core yMin] [lsearch -all -inline -integer -filter {} [[$block getGCellGrid] getGridY] *] $row_y_max]]
-set band_edges [lmap y $band_edges {expr {$y >= [$core yMin] && $y <= $row_y_max ? $y : [continue]}}]
-set worst 0.0
-set total_use 0
-set total_tracks 0
-for {set band 0} {$band < [llength $band_edges] - 1} {incr band} {
-  set y_low [lindex $band_edges $band]
-  set y_high [lindex $band_edges [expr {$band + 1}]]
-  set tracks [expr {($y_high - $y_low) / $pitch}]
-  for {set x [expr {$row_x_min + 2500}]} {$x < $row_x_max} {incr x 5000} {
-    set use 0
-    foreach span $spans {
-      lassign $span x_low x_high s_low s_high
-      if {$x_low <= $x && $x_high >= $x && $s_low < $y_high && $s_high > $y_low} {
-        incr use
+set band_edges [list [$core yMin]]
+set grid [$block getGCellGrid]
+if {$grid eq "NULL"} {
+  error "row_congestion: the design has no global routing grid"
+}
+foreach y [$grid getGridY] {
+  if {$y > [$core yMin] && $y < $row_y_max} {
+    lappend band_edges $y
+  }
+}
+lappend band_edges $row_y_max
+set bands [expr {[llength $band_edges] - 1}]
+set columns [expr {($row_x_max - $row_x_min) / 5000}]
+array set use {}
+foreach span $spans {
+  lassign $span x_low x_high y_low y_high
+  for {set band 0} {$band < $bands} {incr band} {
+    if {$y_low >= [lindex $band_edges $band+1] || $y_high <= [lindex $band_edges $band]} {
+      continue
+    }
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {$row_x_min + 2500 + 5000 * $column}]
+      if {$x_low <= $x && $x_high >= $x} {
+        incr use($band,$column)
       }
     }
-    set worst [expr {max($worst, double($use) / $tracks)}]
-    incr total_use $use
+  }
+}
+set worst 0.0
+set total_use 0
+set total_tracks 0.0
+for {set band 0} {$band < $bands} {incr band} {
+  set tracks [expr {double([lindex $band_edges $band+1] - [lindex $band_edges $band]) / $pitch}]
+  for {set column 0} {$column < $columns} {incr column} {
+    set count [expr {[info exists use($band,$column)] ? $use($band,$column) : 0}]
+    set worst [expr {max($worst, $count / $tracks)}]
+    incr total_use $count
     set total_tracks [expr {$total_tracks + $tracks}]
   }
 }

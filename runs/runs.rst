@@ -1,0 +1,18 @@
+Ulysses-MCR runs
+================
+
+Each row is one flow run that decided something. Slack is at the slow corner
+(setup) and the fast corner (hold) after the last repair of the stage reached,
+from the flow's own timing with placement parasitics unless the stage says
+otherwise. Area is the placed design area (cells and macros). Overflow and DRC
+count are blank until global and detailed routing run.
+
+=====  ===================================  ==========  =========  =========  =========  ========  =====  ==========
+Run    Change                               Stage       WNS (ps)   TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)
+=====  ===================================  ==========  =========  =========  =========  ========  =====  ==========
+r0     first full RTL, NUM_VF 128           placement   +3.5       0          -10.7
+r1     NUM_VF 96, central credit return     placement   -3.7       -42.1      -11.8                       22,885
+r2     decrement off the flag OR, 2:1 core  placement   -1.7       -7.1       -12.9                       22,609
+=====  ===================================  ==========  =========  =========  =========  ========  =====  ==========
+
+Records: ``01-trial-placement.rst`` (r0 to r2).
