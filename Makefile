@@ -48,13 +48,14 @@ ci-place:
 # endpoints, macro legality and supply connections.
 CHECK_SDCS = flow.sdc func.sdc shift.sdc
 CHECK_ODB ?= $(RESULTS)/3_place.odb
+CHECK_SDC_DIR ?= $(CURDIR)/constraints
 
 check-flow:
 	@mkdir -p $(WORK_HOME)/checks
 	@set -e; for sdc in $(CHECK_SDCS); do \
 	  log=$(WORK_HOME)/checks/check_flow_$${sdc%.sdc}.log; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_flow.tcl MCR_ODB=$(CHECK_ODB) \
-	    MCR_SDC=$(CURDIR)/constraints/$$sdc > $$log 2>&1 || { grep -E "PASS|FAIL|Error" $$log; echo "check-flow: $$sdc failed"; exit 1; }; \
+	    MCR_SDC=$(CHECK_SDC_DIR)/$$sdc > $$log 2>&1 || { grep -E "PASS|FAIL|Error" $$log; echo "check-flow: $$sdc failed"; exit 1; }; \
 	  grep -E "^(PASS|FAIL)" $$log; \
 	  if grep -q "STA-0366" $$log; then grep "STA-0366" $$log; echo "check-flow: $$sdc names objects that do not exist"; exit 1; fi; \
 	done
@@ -81,8 +82,10 @@ OWN_MODES = func shift
 OWN_CHECKS = check-scan check-clock-latency check-clock-slew check-cells check-four-state
 
 # The kit's Liberty lists, as the flow sets them
-OWN_KIT = $(ORFS) --no-print-directory print-WC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES \
-  print-ADDITIONAL_LIBS print-PLATFORM_DIR | sed -n 's/^\([A-Z_]*\): \(.*\)$$/export \1="\2"/p'
+# This calls make by name rather than as $(MAKE), so that make -n does not run the checks' recipes.
+OWN_KIT = make -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+  MCR_ROOT=$(CURDIR) print-WC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-ADDITIONAL_LIBS \
+  print-PLATFORM_DIR | sed -n 's/^\([A-Z_]*\): \(.*\)$$/export \1="\2"/p'
 
 # Run one clock script in every mode at every corner.
 # Parasitics come from sign-off's extraction, else from the flow's 6_final.spef, else from a placement estimate.
@@ -129,12 +132,14 @@ check-scan:
 	if grep -q "^scan_shift: PASS" $(OWN_DIR)/scan/scan_shift.log; then echo "check-scan: PASS"; else echo "check-scan: FAIL"; exit 1; fi
 
 # Insertion delay and skew at every sink
-# Seen to fail: the placed database 3_place.odb, which has no tree yet.
+# Seen to fail: a copy of the placed database with a stock tree (638 ps insertion, 168 ps skew at slow), and that copy
+# with the 548 sinks below one clock gate hung straight on its output (2,691 ps).
 check-clock-latency:
 	$(call own_clock_check,clock_latency)
 
 # Slew at every pin of the clock network
-# Seen to fail: the placed database 3_place.odb, whose unbuffered clock nets are far over 320 ps.
+# Seen to fail: a copy of the placed database with a stock tree and the 548 sinks below one clock gate hung straight
+# on its output (5,011 ps at slow against the Liberty's 320 ps).
 check-clock-slew:
 	$(call own_clock_check,clock_slew)
 
@@ -168,7 +173,11 @@ signoff-own:
 	if [ -n "$$failed" ]; then echo "signoff-own: FAIL$$failed"; exit 1; fi; echo "signoff-own: PASS"
 
 # The sign-off command on the final results, then the project checks
+# The command stays on a line of its own, without $(MAKE), so that make -n only prints it.
 signoff: final
-	@status=0; signoff run signoff/ulysses_mcr.toml || status=1; \
-	$(MAKE) --no-print-directory signoff-own || status=1; \
-	exit $$status
+	@mkdir -p $(OWN_DIR)
+	@signoff run signoff/ulysses_mcr.toml; echo $$? > $(OWN_DIR)/signoff.status
+	@$(MAKE) --no-print-directory signoff-own; own=$$?; \
+	command=$$(cat $(OWN_DIR)/signoff.status 2>/dev/null || echo 1); \
+	echo "signoff: sign-off command exit $$command, project checks exit $$own"; \
+	[ "$$command" = 0 ] && [ $$own = 0 ]

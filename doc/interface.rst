@@ -9,8 +9,11 @@ an axil_clk edge is named).
 Ports
 -----
 
-Every input is registered next to its pin, and every output comes from a
-register.
+Every input is registered next to its pin, except ``m_axis_tready``, which
+decides in its own cycle whether the egress output register takes the next
+beat. Every output comes from a register, and every output is known from the
+second edge of its reset on: the ready and valid outputs are low, ``tkeep`` and
+``tlast`` of the egress are zero and the response codes are OKAY.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~

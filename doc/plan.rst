@@ -513,12 +513,25 @@ access. Port budgets leave 543 ps after an ingress input (400 ps outside),
 443 ps after a credit return input (500 ps), 493 ps before an egress output
 (450 ps), and 1,136 ps on the register side (750 ps of 1,886).
 
+Outline. At NUM_VF 96 synthesis gives 57,250 cells, and after the scan swap
+the standard cells take about 8,820 um2. The twelve macros take 13,350 um2
+(nine 256x128 at 16.72 x 84 um, the 128x64 at 16.72 x 21.6 um, the register
+file at 8.36 x 33.6 um and the 32x46 at 6.08 x 11.2 um). At 54% the core needs
+41,000 um2. Its height is taken in whole groups of eight rows (2.16 um, the
+pitch of the macros' pins), and its width is twice the height, so the core is
+285.12 x 142.56 um at 54.3%. The staging row is 84 um tall and about 200 um
+long: four lane pairs of 45.4 um (two macros and a 12 um channel) and the group
+table.
+
 Clock. Insertion delay at most 350 ps and skew at most 80 ps in each clock, at
 every sink including macro clock pins.
 
 Power. Static IR drop at most 3% per rail, with each 256x128 counted at 4 mW
-and each smaller macro at 1.5 mW. Power straps run on M8 and M9, which hold the
-supply pins.
+and each smaller macro at 1.5 mW, so the macros alone draw 40.5 mW. At the
+typical corner's 0.7 V the budget is 21 mV per rail. Power straps run on M8 and
+M9, which hold the supply pins, and reach the cells' rails through M5 straps
+and stacked vias. M6 carries no straps, so that the crossing over the staging
+row keeps its tracks.
 
 ECO provision
 -------------

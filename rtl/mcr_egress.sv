@@ -598,9 +598,10 @@ module mcr_egress (
     end
   end
 
+  // Open the gate in reset too, so that tkeep and tlast are known before the first beat
   mcr_clock_gate u_out_gate (
     .clk    (clk),
-    .enable (produce),
+    .enable (produce | rst),
     .scan_en(scan_en),
     .gclk   (out_clk)
   );
@@ -609,8 +610,13 @@ module mcr_egress (
     for (int p = 0; p < 64; p++) begin
       m_axis_tdata[8*p +: 8] <= edit_keep[p] ? edit_data[8*p +: 8] : 8'h00;
     end
-    m_axis_tkeep <= edit_keep;
-    m_axis_tlast <= edit_last;
+    if (rst) begin
+      m_axis_tkeep <= '0;
+      m_axis_tlast <= 1'b0;
+    end else begin
+      m_axis_tkeep <= edit_keep;
+      m_axis_tlast <= edit_last;
+    end
     m_axis_tdest <= copy.vf;
     m_axis_tid <= copy.src;
     m_axis_tuser <= copy.lb;

@@ -386,15 +386,20 @@ module mcr_regs #(
 
   assign response_load = bvalid_set | rvalid_set;
 
+  // Open the gate in reset too, so that the response code is known before the first transaction
   mcr_clock_gate u_response_gate (
     .clk    (axil_clk),
-    .enable (response_load),
+    .enable (response_load | axil_rst),
     .scan_en(scan_en),
     .gclk   (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    response <= response_next;
+    if (axil_rst) begin
+      response <= RESP_OKAY;
+    end else begin
+      response <= response_next;
+    end
     read_data <= read_data_next;
   end
 

@@ -24,7 +24,7 @@ foreach master [dict keys $macro_masters] {
 set sinks [lsort -unique $sinks]
 puts "clock_latency: [llength $sinks] sinks, [dict size $macro_masters] macro masters"
 
-# Read the rising arrival at every sink, late for insertion and skew, early for the spread
+# Read the rising arrival at every sink, late for insertion and skew, early for reference
 set unclocked {}
 set results [dict create]
 foreach pin $sinks {
@@ -41,7 +41,7 @@ foreach pin $sinks {
   set early_ps [expr {[$early arrival] * 1e12}]
   set name [get_full_name $pin]
   if {![dict exists $results $clock]} {
-    dict set results $clock [dict create count 0 max $late_ps max_pin $name min $late_ps min_pin $name early $early_ps early_pin $name]
+    dict set results $clock [dict create count 0 max $late_ps max_pin $name min $late_ps min_pin $name early $early_ps]
   }
   set entry [dict get $results $clock]
   dict incr entry count
@@ -55,7 +55,6 @@ foreach pin $sinks {
   }
   if {$early_ps < [dict get $entry early]} {
     dict set entry early $early_ps
-    dict set entry early_pin $name
   }
   dict set results $clock $entry
 }

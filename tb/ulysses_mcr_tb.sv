@@ -41,10 +41,13 @@ module ulysses_mcr_tb;
   localparam int GROUP_ODD = 209;
 
   // Steps of the last-credit pairs: credits at the first pick, and the return that meets it (-1 none, 0 queue, 1 ring)
-  localparam int PAIR_STEPS = 17;
-  localparam int PAIR_QUEUE [PAIR_STEPS] = '{1, 1, 0, 1, 3, 3, 3, 3, 3, 5, 9, 17, 33, 65, 129, 255, 255};
-  localparam int PAIR_RING [PAIR_STEPS] = '{3, 3, 3, 3, 1, 1, 1, 0, 3, 5, 9, 17, 33, 65, 129, 257, 513};
-  localparam int PAIR_MEET [PAIR_STEPS] = '{-1, 1, 0, 0, -1, 0, 1, 1, -1, -1, -1, -1, -1, -1, -1, -1, -1};
+  localparam int PAIR_STEPS = 26;
+  localparam int PAIR_QUEUE [PAIR_STEPS] = '{1, 1, 0, 1, 3, 3, 3, 3, 2, 3, 4, 5, 8, 9, 16, 17, 32, 33, 64, 65, 128,
+                                             129, 255, 255, 255, 255};
+  localparam int PAIR_RING [PAIR_STEPS] = '{3, 3, 3, 3, 1, 1, 1, 0, 2, 3, 4, 5, 8, 9, 16, 17, 32, 33, 64, 65, 128,
+                                            129, 256, 257, 512, 513};
+  localparam int PAIR_MEET [PAIR_STEPS] = '{-1, 1, 0, 0, -1, 0, 1, 1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1, -1,
+                                            -1, -1, -1, -1, -1, -1};
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -344,13 +347,14 @@ module ulysses_mcr_tb;
   end
 
   // Pick cycles of the model's loop, the last two of each VF
+  logic   pick_watch = 1'b0;
   longint pick_cycle [NUM_VF] = '{default: -1};
   longint pick_before [NUM_VF] = '{default: -1};
 
   always @(negedge core_clk) begin
     logic found;
     found = 1'b0;
-    if (model.loop_valid && !model.copy_full) begin
+    if (pick_watch && model.loop_valid && !model.copy_full) begin
       for (int v = 0; v < NUM_VF; v++) begin
         if (model.loop_mask[v] && !found) begin
           found = 1'b1;
@@ -1681,6 +1685,8 @@ module ulysses_mcr_tb;
     int      v;
     int      queue;
     int      ring;
+    int      read_queue;
+    int      read_ring;
     int      holder_picks;
     longint  seen_edge;
     longint  first_edge;
@@ -1777,14 +1783,10 @@ module ulysses_mcr_tb;
       end else begin
         second_drops++;
       end
-      begin
-        int read_queue;
-        int read_ring;
-        read_credits(v, read_queue, read_ring);
-        if (read_queue != queue || read_ring != ring) begin
-          fail($sformatf("VF %0d after two picks from %0d/%0d (pair step %0d): credits %0d/%0d, expected %0d/%0d", v,
-                         PAIR_QUEUE[step], PAIR_RING[step], step, read_queue, read_ring, queue, ring));
-        end
+      read_credits(v, read_queue, read_ring);
+      if (read_queue != queue || read_ring != ring) begin
+        fail($sformatf("VF %0d after two picks from %0d/%0d (pair step %0d): credits %0d/%0d, expected %0d/%0d", v,
+                       PAIR_QUEUE[step], PAIR_RING[step], step, read_queue, read_ring, queue, ring));
       end
     end
   endtask
@@ -1800,6 +1802,7 @@ module ulysses_mcr_tb;
       bitmap[v] = (v % 2) == 1;
     end
     write_group(GROUP_ODD, bitmap);
+    pick_watch = 1'b1;
     for (int step = 0; step < PAIR_STEPS; step++) begin
       second_copies = 0;
       second_drops = 0;
@@ -1821,6 +1824,7 @@ module ulysses_mcr_tb;
       progress($sformatf("pairs from %0d/%0d%s: second pick copied on %0d VFs, dropped on %0d", PAIR_QUEUE[step],
                          PAIR_RING[step], meet, second_copies, second_drops));
     end
+    pick_watch = 1'b0;
   endtask
 
   // Back-to-back one-VF groups, one decision per cycle

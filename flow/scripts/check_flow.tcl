@@ -44,7 +44,9 @@ proc gating_cell {inst} {
 # Count unconstrained endpoints
 # With scan_en held at 1 (shift), OpenSTA passes no clock edge through an ICG whose SE is 1, so every
 # register behind a clock gate, and every pin or port that such registers alone drive, is listed as
-# unconstrained although the gate is open. Those are counted apart, and any other unconstrained endpoint fails the check.
+# unconstrained although the gate is open. In the shift constraints those are counted apart, and any
+# other unconstrained endpoint fails the check; in every other mode each one fails it.
+set shift_mode [string match shift* [file tail $::env(MCR_SDC)]]
 sta::redirect_string_begin
 check_setup -unconstrained_endpoints -verbose
 set unconstrained [string trim [sta::redirect_string_end]]
@@ -59,8 +61,13 @@ foreach line $listed {
     set endpoint [get_pins $name]
   }
   # Explained when every startpoint in its fan-in is a register behind a clock gate
-  set starts [get_fanin -to $endpoint -startpoints_only -flat]
-  set explained [expr {[llength $starts] > 0}]
+  set explained 0
+  if {$shift_mode} {
+    set starts [get_fanin -to $endpoint -startpoints_only -flat]
+    set explained [expr {[llength $starts] > 0}]
+  } else {
+    set starts {}
+  }
   foreach start $starts {
     if {[catch {sta::sta_to_db_inst [$start instance]} inst]} {
       set inst "NULL"
@@ -76,7 +83,7 @@ foreach line $listed {
     lappend other $name
   }
 }
-result unconstrained_endpoints [expr {[llength $other] == 0}] "[llength $listed] listed, $gated behind a clock gate held open by scan_en, others: [expr {[llength $other] ? [lrange $other 0 5] : {none}}]"
+result unconstrained_endpoints [expr {[llength $other] == 0}] "[llength $listed] listed, $gated behind a clock gate held open by scan_en in shift, others: [expr {[llength $other] ? [lrange $other 0 5] : {none}}]"
 
 # Check that each macro is placed, fixed, inside the core, on the grid and clear of the others
 set core [$block getCoreArea]
