@@ -60,11 +60,16 @@ export HOLD_SLACK_MARGIN = 15
 # 6 s at this size, so a full pass over the 1,900 of the first tree would take hours.
 export TNS_END_PERCENT = 10
 export SETUP_SLACK_MARGIN = 0
+# The last-gasp pass took 8 minutes after the tree for 0.8 ns of TNS.
+export SKIP_LAST_GASP = 1
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(MCR_FLOW_DIR)/scripts/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MCR_FLOW_DIR)/scripts/row_congestion.tcl
+# No repair after global routing while the tree leaves hold misses that repair cannot close
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(MCR_FLOW_DIR)/scripts/final_report.tcl

@@ -12,7 +12,7 @@ foreach root_name [lsort -unique [lmap pin $::mcr_macro_clock_pins {lindex $pin 
     set pending [lrange $pending 1 end]
     set is_leaf 0
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
+      if {[$iterm getIoType] ne "INPUT"} {
         continue
       }
       set inst [$iterm getInst]

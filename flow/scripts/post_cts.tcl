@@ -11,7 +11,13 @@ estimate_parasitics -placement
 report_clock_skew -include_internal_latency
 report_clock_latency -include_internal_latency
 
-repair_timing_helper
+# Repair setup, then hold with a cap on the buffers it adds
+# The stock tree leaves about 300 ps of skew, and hold repair then stalls while it keeps adding buffers (11,000
+# for -34 ns of hold TNS). Stop it at 10% of the instances and carry the rest as hold misses to sign-off.
+repair_timing_helper -setup
+if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
+  puts "post_cts: hold repair stopped, $message"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -33,22 +33,25 @@ foreach net [$block getNets] {
     if {[$box yMin] >= $row_y_max || [$box xMax] <= $row_x_min || [$box xMin] >= $row_x_max} {
       continue
     }
+    # Skip the single gcells where a net only passes M6 in a via stack
+    if {[$box dx] <= [$box dy]} {
+      continue
+    }
     lappend spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
   }
 }
 
-# Count crossings of each gcell row at columns 5 um apart
-set band_edges [list [$core yMin]]
+# Count crossings of each whole gcell row at columns 5 um apart
 set grid [$block getGCellGrid]
 if {$grid eq "NULL"} {
   error "row_congestion: the design has no global routing grid"
 }
+set band_edges {}
 foreach y [$grid getGridY] {
-  if {$y > [$core yMin] && $y < $row_y_max} {
+  if {$y >= [$core yMin] && $y <= $row_y_max} {
     lappend band_edges $y
   }
 }
-lappend band_edges $row_y_max
 set bands [expr {[llength $band_edges] - 1}]
 set columns [expr {($row_x_max - $row_x_min) / 5000}]
 array set use {}
@@ -78,7 +81,7 @@ for {set band 0} {$band < $bands} {incr band} {
     set total_tracks [expr {$total_tracks + $tracks}]
   }
 }
-puts [format "row_congestion: staging row %.1f to %.1f um by %.1f um, %d M6 guides over it" \
+puts [format "row_congestion: staging row %.1f to %.1f um by %.1f um, %d east-west M6 guides over it" \
   [expr {double($row_x_min) / $units}] [expr {double($row_x_max) / $units}] [expr {double($row_y_max) / $units}] [llength $spans]]
 puts [format "row_congestion: M6 use over the row, mean %.0f%%, worst gcell %.0f%%" \
   [expr {100.0 * $total_use / max($total_tracks, 1)}] [expr {100.0 * $worst}]]

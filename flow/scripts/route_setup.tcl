@@ -1,0 +1,7 @@
+# Global routing capacity
+
+# Keep the platform's 25% reserve on M2 to M5, but only 5% on M6 and M7.
+# Over the staging row M6 is the only east-west layer, and the crossing fills single gcells over lanes 2 and 3.
+# The M5 to M8 via stacks under every M8 strap take another 8% of M6, so the stock reserve overflowed there.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.05

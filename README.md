@@ -25,7 +25,7 @@ Figures come from commit cd359e2 (flow run r2 and the bench run of that commit, 
 | Clock insertion delay and skew | at most 350 ps and 80 ps | not measured yet | open |
 | Static IR drop | at most 3% per rail | not run yet | open |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | bench |
-| Coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | bench |
+| Coverage | 90% of lines and branches | 99.9% of lines (801 of 802), 99.7% of branches (323 of 324) | bench |
 
 NUM_VF was set to 96 after the first synthesis: it is the value in the allowed range of 96 to 128 that comes nearest the 48,000-cell estimate. The estimate left out the egress's raw beat FIFO (4,096 flops), which is the main part of the difference. The runs table is in `runs/runs.rst`.
 
@@ -38,7 +38,7 @@ Open:
 - Clock tree, routing, fill, GDS, and the whole sign-off run in both modes.
 - The project's own checks for clock insertion delay and skew, clock slew, SLVT share, the scan shift simulation and the four-state simulation exist under `scripts/` and `tests/` and are not yet run on a final layout.
 - The ECO revision.
-- A mutant draw with another seed (`--seed 2`) left survivors in the credit bank's eligibility logic and the drop counters' pending flags; better tests are being written. The default draw is caught in full.
+- Mutants: the default draw and `--seed 3` are caught in full. `--seed 2` leaves two survivors that no port shows: a lost priority of the pending flag's set over its clear in the drop counters, which needs a VF to carry again in the cycle its previous carry is written (the pre-count rules it out), and the initialization write of row 0 during reset, which the initialization overwrites before any read.
 - The bench finds the end of traffic by reading the model's state, not the ports.
 - A DROP_LO read of an index at or above NUM_VF sets the DROP_HI snapshot to zero, which no port shows; it is not checked.
 
