@@ -79,14 +79,16 @@ Findings
        route from the port, 420 to 465 ps at the slow corner.
      - serious
      - Trunk to the die centre on wide M7 and M6 with repeaters, then an H-tree.
-     - clock insertion and skew check after the tree (not built yet)
+     - ``make check-clock-latency`` after the tree; the first pass with the
+       stock builder misses (run r4), the planned trunk is not built yet
    * - R8
      - Over the macro row only M6 runs east-west, and stock straps leave too few
        tracks for the crossing.
      - minor
      - No M6 straps over the row; register access to the group table through
        the north band.
-     - global route congestion over the row (not built yet)
+     - global route congestion over the row, run r5: no overflow, M6 at 36%
+       on average
    * - R9
      - The timing budget assumed a 60 ps flop.
      - minor
@@ -102,7 +104,7 @@ Findings
      - Register-clock chains would shift at 50 MHz with a divided shift clock.
      - minor
      - Both clock ports get the undivided 100 MHz shift clock.
-     - scan shift simulation (not built yet)
+     - ``make check-scan``, which passes on the placed design
    * - R12
      - Credit overflow, oversize frames and the copy-queue-full stall were
        undefined; a combinational full flag would put a 128-input OR in the

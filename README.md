@@ -4,16 +4,16 @@ Ulysses-MCR is the receive multicast and broadcast replication engine of one 200
 
 ![Placed layout, standard cells coloured by unit, macros in grey](runs/placed.png)
 
-The design is **not signed off**. It is placed and its function is verified against the reference model; clock tree, routing, GDS and the whole sign-off run are the next work.
+The design is **not signed off**. Its function is verified against the reference model, and it is placed within the timing target. A first pass with the stock clock tree reached global routing without overflow, but misses the clock insertion, skew and hold targets; detailed routing, GDS and the whole sign-off run are the next work.
 
 ## Targets and results
 
-Figures come from commit cd359e2 (flow run r2 and the bench run of that commit, `signoff run signoff/ulysses_mcr.toml --only lock,design,bench,mutants,coverage`).
+Placement figures (run r2) come from commit cd359e2, clock tree and global routing (r4, r5) from commit 821f373, and the bench figures from commit d927f60 (`signoff run signoff/ulysses_mcr.toml --only lock,design,bench,mutants,coverage`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup, slow corner (SS 0.63 V 100 C) | no violation at 943 ps | WNS -1.7 ps, TNS -7.1 ps after placement (flow timing, placement parasitics) | r2 |
-| Hold, fast corner | no violation | -12.9 ps before the clock tree | r2 |
+| Hold | no violation | -12.9 ps before the clock tree (r2); -166.9 ps after the stock tree with capped repair (r4) | r2, r4 |
 | Copy decisions | 1.0 per cycle | 1.000 | bench, workload |
 | Staging write | 200 Gb/s | 333.1 Gb/s | bench, workload |
 | Staging read | 1.0 beat per cycle | 1.000 | bench, workload |
@@ -22,8 +22,9 @@ Figures come from commit cd359e2 (flow run r2 and the bench run of that commit, 
 | Starting utilization | 54% | 54.3% | r2 |
 | Outline | 2:1, east-west | 285.12 x 142.56 um core, 2.000 to 1 | r2 |
 | SLVT share | at most 28% of cells | 7.7% after placement | r2 |
-| Clock insertion delay and skew | at most 350 ps and 80 ps | not measured yet | open |
+| Clock insertion delay and skew | at most 350 ps and 80 ps | core_clk 241 to 536 ps, 295 ps skew; axil_clk 175 to 353 ps, 178 ps skew (stock tree, slow corner, placement parasitics) | r4 |
 | Static IR drop | at most 3% per rail | not run yet | open |
+| Global routing | no overflow | 0 overflow; M6 over the staging row 36% on average | r5 |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | bench |
 | Coverage | 90% of lines and branches | 99.9% of lines (801 of 802), 99.7% of branches (323 of 324) | bench |
 
@@ -35,7 +36,8 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design revi
 
 Open:
 
-- Clock tree, routing, fill, GDS, and the whole sign-off run in both modes.
+- The clock tree as planned (trunk on M7 and M6 to the die centre, then an H-tree): the stock builder pads the ungated branch to meet the deep gated ones and misses insertion delay, skew and hold (`runs/02-clock-tree-trials.rst`, `runs/03-tree-and-global-route.rst`). Hold repair is capped and its failure caught in `flow/scripts/post_cts.tcl` until the tree is rebuilt.
+- Detailed routing, fill, GDS, and the whole sign-off run in both modes.
 - The project's own checks for clock insertion delay and skew, clock slew, SLVT share, the scan shift simulation and the four-state simulation exist under `scripts/` and `tests/` and are not yet run on a final layout.
 - The ECO revision.
 - Mutants: the default draw and `--seed 3` are caught in full. `--seed 2` leaves two survivors that no port shows: a lost priority of the pending flag's set over its clear in the drop counters, which needs a VF to carry again in the cycle its previous carry is written (the pre-count rules it out), and the initialization write of row 0 during reset, which the initialization overwrites before any read.
