@@ -358,8 +358,8 @@ Egress
 
 The egress takes descriptors from the copy queue in order through three stages:
 S1 (descriptor, macro reads in flight, one entry), S2 (descriptors with their
-configuration and record, up to three entries) and the read sequencer. A register counts the
-descriptors in S1 and S2 (reserved at the pop, released when the sequencer
+configuration and record, up to three entries) and the read sequencer. A
+register counts the descriptors in S1 and S2 (reserved at the pop, released when the sequencer
 takes one).
 
 * **Pop.** In cycle *n* the head descriptor is taken when the front count is
@@ -395,15 +395,15 @@ Tag edit
 Bytes are numbered from 0 in ``tdata[7:0]``. The VF configuration gives each VF
 a tag mode and a 16-bit TCI.
 
-=========  ======================================================================
-Mode       Output
-=========  ======================================================================
-0, 3       the frame unchanged
-1 (strip)  if the frame is at least 16 bytes long and bytes 12 and 13 are
-           0x81 and 0x00, the frame without bytes 12 to 15, else unchanged
-2 (insert) if the frame is at least 12 bytes long, bytes 0 to 11, then 0x81,
-           0x00, TCI[15:8], TCI[7:0], then byte 12 onwards, else unchanged
-=========  ======================================================================
+==========  =====================================================================
+Mode        Output
+==========  =====================================================================
+0, 3        the frame unchanged
+1 (strip)   if the frame is at least 16 bytes long and bytes 12 and 13 are
+            0x81 and 0x00, the frame without bytes 12 to 15, else unchanged
+2 (insert)  if the frame is at least 12 bytes long, bytes 0 to 11, then 0x81,
+            0x00, TCI[15:8], TCI[7:0], then byte 12 onwards, else unchanged
+==========  =====================================================================
 
 The output length is the frame length, minus 4 for a strip, plus 4 for an
 insert. Output beat *i* carries output bytes 64*i* to 64*i*+63, and ``tkeep``

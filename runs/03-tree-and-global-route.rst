@@ -113,3 +113,21 @@ iteration when this record was written (19,066 markers at 70%), and fill, the
 GDS and sign-off had not run. No figure here comes from extracted parasitics.
 The r5 database was built from the RTL as it stood before the reset change to
 the egress and register response registers, so it is older than the RTL.
+
+r6: detailed routing of r5
+--------------------------
+
+The first detailed routing attempt was cut off in its first pass. A second run
+from the r5 database (14 threads) finished its first pass in 17 minutes with
+45,201 markers and was still in the first optimization pass when work stopped,
+so no routed database exists yet. The markers of the first pass::
+
+    Viol/Layer       M2     M3     M4     M5     M6     M7
+    EOL            2124    610    419     33    149      6
+    Metal Spacing   913   3818    800    272   1138     51
+    Short          3680    782   1239    291    500    110
+    eolKeepOut    10101   2014   2143    213    240    120
+
+Most are on M2 and M3, where the cells' pins are reached, which points at pin
+access in the dense parts of the egress and the credit bank rather than at the
+staging row. Whether the later passes clear them was not seen.

@@ -7,16 +7,18 @@ from the flow's own timing with placement parasitics unless the stage says
 otherwise. Area is the placed design area (cells and macros). Overflow and DRC
 count are blank until global and detailed routing run.
 
-=====  ===================================  ==========  =========  =========  =========  ========  =====  ==========
-Run    Change                               Stage       WNS (ps)   TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)
-=====  ===================================  ==========  =========  =========  =========  ========  =====  ==========
+=====  ===================================  ==========  =========  =========  =========  ========  ======  ==========
+Run    Change                               Stage       WNS (ps)   TNS (ps)   Hold (ps)  Overflow  DRC     Area (um2)
+=====  ===================================  ==========  =========  =========  =========  ========  ======  ==========
 r0     first full RTL, NUM_VF 128           placement   +3.5       0          -10.7
-r1     NUM_VF 96, central credit return     placement   -3.7       -42.1      -11.8                       22,885
-r2     decrement off the flag OR, 2:1 core  placement   -1.7       -7.1       -12.9                       22,609
+r1     NUM_VF 96, central credit return     placement   -3.7       -42.1      -11.8                        22,885
+r2     decrement off the flag OR, 2:1 core  placement   -1.7       -7.1       -12.9                        22,609
 r3     stock clock tree, full hold repair   tree        -25        -267       -164
-r4     hold repair capped at 10%            global rt.  -8.3       -49.9      -136.8     1,650               23,958
-r5     M6 and M7 routing reserve 5%         global rt.  -8.3       -49.9      -136.8     0                   23,958
-=====  ===================================  ==========  =========  =========  =========  ========  =====  ==========
+r4     hold repair capped at 10%            global rt.  -8.3       -49.9      -136.8     1,650                23,958
+r5     M6 and M7 routing reserve 5%         global rt.  -8.3       -49.9      -136.8     0                    23,958
+r6     detailed routing of r5               route, 1st  -8.3       -49.9      -136.8     0         45,201  23,958
+=====  ===================================  ==========  =========  =========  =========  ========  ======  ==========
 
 Records: ``01-trial-placement.rst`` (r0 to r2), ``02-clock-tree-trials.rst``
-(tree settings on r1), ``03-tree-and-global-route.rst`` (r3 to r5).
+(tree settings on r1), ``03-tree-and-global-route.rst`` (r3 to r6). The DRC count
+of r6 is the router's markers after its first pass, which was not the last.

@@ -25,6 +25,7 @@ Placement figures (run r2) come from commit cd359e2, clock tree and global routi
 | Clock insertion delay and skew | at most 350 ps and 80 ps | core_clk 241 to 536 ps, 295 ps skew; axil_clk 175 to 353 ps, 178 ps skew (stock tree, slow corner, placement parasitics) | r4 |
 | Static IR drop | at most 3% per rail | not run yet | open |
 | Global routing | no overflow | 0 overflow; M6 over the staging row 36% on average | r5 |
+| Detailed routing | no marker | 45,201 markers after the first pass, mostly on M2 and M3; not finished | r6 |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | bench |
 | Coverage | 90% of lines and branches | 99.9% of lines (801 of 802), 99.7% of branches (323 of 324) | bench |
 
@@ -37,7 +38,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design revi
 Open:
 
 - The clock tree as planned (trunk on M7 and M6 to the die centre, then an H-tree): the stock builder pads the ungated branch to meet the deep gated ones and misses insertion delay, skew and hold (`runs/02-clock-tree-trials.rst`, `runs/03-tree-and-global-route.rst`). Hold repair is capped and its failure caught in `flow/scripts/post_cts.tcl` until the tree is rebuilt.
-- Detailed routing, fill, GDS, and the whole sign-off run in both modes.
+- Detailed routing (cut off after its first pass, run r6), fill, GDS, and the whole sign-off run in both modes.
 - The project's own checks for clock insertion delay and skew, clock slew, SLVT share, the scan shift simulation and the four-state simulation exist under `scripts/` and `tests/` and are not yet run on a final layout.
 - The ECO revision.
 - Mutants: the default draw and `--seed 3` are caught in full. `--seed 2` leaves two survivors that no port shows: a lost priority of the pending flag's set over its clear in the drop counters, which needs a VF to carry again in the cycle its previous carry is written (the pre-count rules it out), and the initialization write of row 0 during reset, which the initialization overwrites before any read.
