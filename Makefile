@@ -63,9 +63,11 @@ check-flow:
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl MCR_ODB=$(CHECK_ODB)
 
+# Pictures of the units and the clock tree, from a stage's database (IMAGE_STAGE=3_place before the tree)
+IMAGE_STAGE ?= 6_final
 layout-image:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/unit_map.tcl MCR_ODB=$(RESULTS)/3_place.odb MCR_BOXES=$(WORK_HOME)/placed_boxes.csv
-	python3 $(CURDIR)/flow/scripts/unit_map.py $(WORK_HOME)/placed_boxes.csv $(WORK_HOME)/placed.png
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/unit_map.tcl MCR_ODB=$(RESULTS)/$(IMAGE_STAGE).odb MCR_BOXES=$(WORK_HOME)/$(IMAGE_STAGE)_boxes.csv
+	python3 $(CURDIR)/flow/scripts/unit_map.py $(WORK_HOME)/$(IMAGE_STAGE)_boxes.csv $(WORK_HOME)/$(IMAGE_STAGE).png
 
 # Project checks that sign-off does not make
 # Each reads the final results unless given others, for example OWN_ODB=$(RESULTS)/3_place.odb.

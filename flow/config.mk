@@ -49,10 +49,9 @@ export POST_DETAIL_PLACE_TCL = $(MCR_FLOW_DIR)/scripts/place_repair.tcl
 export MCR_SCAN_AXIL_CHAINS = 1
 
 # Clock tree and repair
-# The tree is built of LVT BUFx12 with a BUFx24 at each root.
+# The tree is the project's own (trunk, H-tree, taps, one driver a leaf), built before the stock call, which
+# it replaces with a report.
 export PRE_CTS_TCL = $(MCR_FLOW_DIR)/scripts/cts_setup.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MCR_FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15

@@ -1,24 +1,12 @@
 # Clock tree setup
 
-# Estimate clock wires on M5 rather than the platform's 51 ohm/um. The tree's nets run on M4 to M7, and M5 has
-# the highest resistance of those the router gives them, so the estimate errs long.
-set_wire_rc -clock -layer M5
+# Estimate the tree's wires on M7, the trunk's layer. The trunk, the H-tree and the taps route on M6 and M7
+# (the routing setup gives those layers to clock nets that reach no register), and the estimate reads this
+# value only for such nets; leaf nets keep the signal estimate.
+set_wire_rc -clock -layer M7
 
-# Take the SRAM clock pins off their clock nets
-# The tree builder would give the macros a tree of their own, clocked well apart from the registers that feed them.
-# They go back on the register tree after it is built.
-set ::mcr_macro_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || $net eq "NULL"} {
-      continue
-    }
-    lappend ::mcr_macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-    $iterm disconnect
-  }
-}
-puts "cts_setup: [llength $::mcr_macro_clock_pins] macro clock pins held off the tree"
+# Build the planned tree: trunk, H-tree, taps and one driver for each leaf, SRAM clock pins on the register tree
+source [file join $::env(MCR_FLOW_DIR) scripts clock_tree.tcl]
+
+# Chains leaf by leaf, so that only the links between leaves see the tree's skew
+source [file join $::env(MCR_FLOW_DIR) scripts scan_reorder.tcl]

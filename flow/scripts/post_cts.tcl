@@ -1,7 +1,5 @@
 # Timing repair after the clock tree
 
-source [file join $::env(MCR_FLOW_DIR) scripts macro_clocks.tcl]
-
 # Read the constraints again, so that the port budgets count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(MCR_SDC)
@@ -11,9 +9,13 @@ estimate_parasitics -placement
 report_clock_skew -include_internal_latency
 report_clock_latency -include_internal_latency
 
+# Repair slew, capacitance and fanout first: each clock gate's enable now reaches one copy of the gate in
+# every leaf of its bank, across the die.
+repair_design_helper
+
 # Repair setup, then hold with a cap on the buffers it adds
-# The stock tree leaves about 300 ps of skew, and hold repair then stalls while it keeps adding buffers (11,000
-# for -34 ns of hold TNS). Stop it at 10% of the instances and carry the rest as hold misses to sign-off.
+# With the stock tree's 300 ps of skew, hold repair stalled while it kept adding buffers (11,000 for -34 ns of
+# hold TNS). The cap stays, at 10% of the instances, so that a tree that misses its skew cannot flood the rows.
 repair_timing_helper -setup
 if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
   puts "post_cts: hold repair stopped, $message"

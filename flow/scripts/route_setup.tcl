@@ -5,3 +5,6 @@
 # The M5 to M8 via stacks under every M8 strap take another 8% of M6, so the stock reserve overflowed there.
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.05
+
+# The clock tree's trunk, H-tree and taps on M6 and M7; leaf nets, which reach registers, route as signals
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7

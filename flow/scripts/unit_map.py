@@ -64,6 +64,20 @@ def main(boxes_path, image_path):
                 image[top, left:right] = (60, 60, 60)
                 image[bottom - 1, left:right] = (60, 60, 60)
 
+    # Draw the clock tree as L-shaped runs, trunk and H-tree black, taps dark grey
+    for kind, net, *ends in lines[1:]:
+        if kind != "clock":
+            continue
+        x0, y0, x1, y1 = ((float(value) - die[index % 2]) * SCALE for index, value in enumerate(ends))
+        colour = (90, 90, 90) if "_tap_" in net else (0, 0, 0)
+        thickness = 1 if "_tap_" in net else 2
+        row = height - 1 - int(y0)
+        for x in range(int(min(x0, x1)), int(max(x0, x1)) + 1):
+            image[max(row - thickness + 1, 0):row + 1, min(x, width - 1)] = colour
+        column = min(int(x1), width - 1)
+        for y in range(int(min(y0, y1)), int(max(y0, y1)) + 1):
+            image[height - 1 - min(y, height - 1), column:column + thickness] = colour
+
     write_png(image_path, image)
     print(f"unit_map: wrote {image_path} ({width} x {height} pixels, {SCALE} per um)")
 

@@ -28,5 +28,28 @@ foreach inst [$block getInsts] {
   puts $out [format "%s,%s,%.3f,%.3f,%.3f,%.3f" $kind $unit [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
   unset unit
 }
+# Write the clock tree above the leaves: one line from each tree buffer's output to each load
+foreach net [$block getNets] {
+  if {![regexp {^mcr_(core|axil)_(trunk|align|h[0-9]|tap)} [$net getName]]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x0 y0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x1 y1
+    puts $out [format "clock,%s,%.3f,%.3f,%.3f,%.3f" [$net getName] [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+  }
+}
 close $out
 puts "unit_map: wrote $::env(MCR_BOXES)"
