@@ -1,10 +1,12 @@
 # Global routing capacity
 
-# Keep the platform's 25% reserve on M2 to M5, but only 5% on M6 and M7.
+# Keep the platform's 25% reserve on M2 to M5, but none on M6 and M7.
 # Over the staging row M6 is the only east-west layer, and the crossing fills single gcells over lanes 2 and 3.
-# The M5 to M8 via stacks under every M8 strap take another 8% of M6, so the stock reserve overflowed there.
+# The M5 to M8 via stacks under every M8 strap take another 8% of M6, so the stock reserve overflowed there,
+# and a 5% reserve left 140 tracks over north of the row once the clock taps and the chains relinked by
+# clock leaf came in.
 set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.05
+set_global_routing_layer_adjustment M6-M7 0.0
 
 # The clock tree's trunk, H-tree and taps on M6 and M7; leaf nets, which reach registers, route as signals
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7

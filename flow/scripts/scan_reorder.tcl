@@ -56,6 +56,14 @@ proc mcr_port_side_net {bterm} {
   return $net
 }
 
+proc mcr_distance {first second} {
+  lassign [$first getLocation] x0 y0
+  lassign [$second getLocation] x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+set length_before 0
+set length_after 0
 set links_before 0
 set links_after 0
 set moved 0
@@ -101,8 +109,10 @@ for {set index 0} {$index < 16} {incr index} {
     lappend order {*}[dict get $leaf_members $leaf]
   }
   lappend order $last
-  # Count the links between leaves, before and after
+  # Count the links between leaves and their length, before and after
   for {set k 1} {$k < [llength $members]} {incr k} {
+    set length_before [expr {$length_before + [mcr_distance [lindex $members $k] [lindex $members [expr {$k - 1}]]]}]
+    set length_after [expr {$length_after + [mcr_distance [lindex $order $k] [lindex $order [expr {$k - 1}]]]}]
     if {[[[lindex $members $k] findITerm CLK] getNet] ne [[[lindex $members [expr {$k - 1}]] findITerm CLK] getNet]} {
       incr links_before
     }
@@ -122,7 +132,9 @@ for {set index 0} {$index < 16} {incr index} {
     set previous [[$flop findITerm QN] getNet]
   }
 }
-puts "scan_reorder: $links_before links between clock leaves before, $links_after after; $moved scan inputs moved"
+set dbu [$block getDbUnitsPerMicron]
+puts [format "scan_reorder: %d links between clock leaves before, %d after; %d scan inputs moved; links %.0f um long before, %.0f um after" \
+  $links_before $links_after $moved [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}]]
 
 # A buffer left without loads by the relinking goes, and then any buffer that fed only it
 set removed 1
