@@ -2,6 +2,8 @@
 
 include = "signoff/ulysses_mcr.limits.toml"
 design = "$design"
+# 67,000 cells and 12 macros, flat: every tool's time-out four times the default
+patience = 4
 
 # axil_clk is core_clk divided by two at the top, so the two keep a fixed phase
 related_clocks = [["core_clk", "axil_clk"]]
@@ -46,3 +48,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the 16 chains after global placement"
+
+# Register slave ports that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "every register is a 32-bit word, and the interface ignores address bits 1:0"

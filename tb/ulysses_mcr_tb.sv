@@ -99,6 +99,7 @@ module ulysses_mcr_tb;
   logic [31:0]  dut_s_axil_rdata;
   logic [1:0]   dut_s_axil_rresp;
   logic         dut_s_axil_rvalid;
+  // Not compared: the flow stitches the scan chains to scan_out after synthesis
   logic [15:0]  dut_scan_out;
 
   logic         mod_s_axis_tready;
@@ -339,9 +340,6 @@ module ulysses_mcr_tb;
       end
       if (mod_s_axil_rvalid && mod_s_axil_rresp == OKAY && dut_s_axil_rdata !== mod_s_axil_rdata) begin
         fail($sformatf("s_axil_rdata dut %h model %h", dut_s_axil_rdata, mod_s_axil_rdata));
-      end
-      if (dut_scan_out !== 16'd0) begin
-        fail($sformatf("scan_out dut %h expected 0", dut_scan_out));
       end
     end
   end
@@ -2459,6 +2457,10 @@ module ulysses_mcr_tb;
     logic [31:0] value;
     int          kind;
     bring_up();
+    // Write the swept group first, since an unwritten row reads back whatever the SRAM holds,
+    // then leave another group's bitmap in GT_DATA
+    write_group(GROUP_ENDS + 10, '0);
+    write_group(GROUP_HIGH, group_mirror[GROUP_HIGH]);
     for (int which = 0; which < 3; which++) begin
       for (int access = 0; access < 6; access++) begin
         for (int offset = 0; offset < 14; offset++) begin
