@@ -457,21 +457,6 @@ for {set round 0} {$round < 6} {incr round} {
 unset_propagated_clock [all_clocks]
 puts "clock_tree: $align_count delay buffers align the clocks"
 
-# Wide wires for the trunk and the two top buffered levels of the H-tree
-# The tree's nets route on M6 and M7 (set_routing_layers -clock in the routing setup) except the leaves.
-create_ndr -name MCR_CLOCK_2W2S -width {*2} -spacing {*2}
-foreach clock [dict keys $summary] {
-  foreach name [dict get $summary $clock trunk] {
-    assign_ndr -ndr MCR_CLOCK_2W2S -net $name
-  }
-  foreach entry [dict get $summary $clock htree] {
-    lassign $entry level name
-    if {$level <= 2} {
-      assign_ndr -ndr MCR_CLOCK_2W2S -net $name
-    }
-  }
-}
-
 # The flow's clock_tree_synthesis call finds the tree built
 rename ::clock_tree_synthesis ::mcr_stock_clock_tree_synthesis
 proc ::clock_tree_synthesis {args} {

@@ -10,3 +10,14 @@ set_global_routing_layer_adjustment M6-M7 0.0
 
 # The clock tree's trunk, H-tree and taps on M6 and M7; leaf nets, which reach registers, route as signals
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
+
+# Double spacing for the trunk and the two upper H-tree levels
+# The kit's width tables allow no double width on M2 to M7 (only 5 times the minimum and up), and a rule of
+# double width left 225 rect-only markers on these nets after ten passes of detailed routing, so the rule
+# widens the spacing only.
+create_ndr -name MCR_CLOCK_2S -spacing {*2}
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp {^mcr_(core|axil)_(trunk_|h0_|h2_)} [$net getName]]} {
+    assign_ndr -ndr MCR_CLOCK_2S -net [$net getName]
+  }
+}
