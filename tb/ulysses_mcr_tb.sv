@@ -2531,6 +2531,23 @@ module ulysses_mcr_tb;
         progress($sformatf("reset %0d swept over access %0d", which, access));
       end
     end
+
+    // Reset the register logic alone after a finished table write, then read the row back.
+    // The second pass adds one core access, so that one of the resets meets the request toggle at 1.
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        axil_read_raw(ADDR_CREDIT, 0, data, response);
+      end
+      write_group(GROUP_ENDS + 10, group_mirror[GROUP_HIGH]);
+      cycles(4);
+      pulse_resets(1'b0, 1'b1, 0, 4);
+      read_group(GROUP_ENDS + 10, bitmap);
+      if (bitmap != group_mirror[GROUP_HIGH]) begin
+        fail($sformatf("register reset after a table write changed row %0d to %h", GROUP_ENDS + 10, bitmap));
+      end
+    end
+    progress("register reset after a finished table write keeps the row");
+
     for (int v = 0; v < 14; v++) begin
       write_vf_config(v, 2'(v % 4), 16'(rand32()));
     end
