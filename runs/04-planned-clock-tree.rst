@@ -1,5 +1,5 @@
-Planned clock tree (r7 and r8)
-==============================
+Planned clock tree (r7 to r9)
+=============================
 
 These runs replace the stock tree builder with the tree of the specification
 (section Clocking), built by ``flow/scripts/clock_tree.tcl`` before the flow's
@@ -27,9 +27,9 @@ same repeater places, pruned to the boxes that hold its 281 sinks, and a delay
 buffer on its trunk brings its mean arrival within 8 ps of core_clk's.
 
 The tree's upper nets route on M6 and M7 (``set_routing_layers -clock``), the
-trunk and the two upper H-tree levels with double width and spacing, and the
-estimate uses ``set_wire_rc -clock -layer M7``, which OpenROAD applies only to
-clock nets that reach no register.
+trunk and the two upper H-tree levels with double spacing, and the estimate
+uses ``set_wire_rc -clock -layer M7``, which OpenROAD applies only to clock
+nets that reach no register.
 
 .. code-block:: text
 
@@ -78,6 +78,64 @@ no reserve on M6 and M7 it ended without overflow (891,308 um of wire), and
 the row script reads::
 
    row_congestion: M6 use over the row, mean 38%, worst gcell 90%
+
+Detailed routing of r8 went from 28,997 markers after its first pass to 275
+after its tenth, and stalled there, as r7 had. Of the markers in the fifth
+pass's report, 225 were rect-only markers, nearly all on the trunk and on the
+two upper H-tree levels::
+
+    225 violation type: Rect Only
+     87 violation type: Short
+     86 violation type: Lef58EolKeepOut
+     65 violation type: Metal Spacing
+
+These nets carried a rule of double width, and the kit's width tables allow
+only the minimum width and five times it and up on M2 to M7, so no route of
+those nets could pass. The run was stopped.
+
+r9: double spacing only
+-----------------------
+
+r9 starts from the r8 tree database. The routing setup gives the trunk and
+the two upper H-tree levels a rule of double spacing at the minimum width in
+place of the earlier one. Global routing ended without overflow::
+
+   M6   1073601   321574   29.95%   0 /  0 /  0
+   Total  5397158  1309504  24.26%  0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 889791 um
+   row_congestion: M6 use over the row, mean 38%, worst gcell 101%
+
+Detailed routing then converged with no rect-only marker left. The markers
+after each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 10
+     - 20
+     - 33
+     - 43
+   * - Markers
+     - 28,361
+     - 8,774
+     - 7,103
+     - 965
+     - 353
+     - 66
+     - 6
+     - 2
+     - 1
+
+From pass 33 on, the markers left were M6 spacing between one signal net
+(net19871, at x = 5 to 7 um, y = 102 um) and the supply via stacks under the
+M8 straps, which the router cannot move. The late passes take 6 to 14 minutes
+each, against one for the passes before them.
 
 Left open
 ---------

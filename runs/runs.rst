@@ -18,12 +18,13 @@ r4     hold repair capped at 10%            global rt.  -8.3       -49.9      -1
 r5     M6 and M7 routing reserve 5%         global rt.  -8.3       -49.9      -136.8     0                    23,958
 r6     detailed routing of r5               route, 1st  -8.3       -49.9      -136.8     0         45,201  23,958
 r7     planned tree, new placement          global rt.  -7.6       -7.6       -35.0      0         210     23,470
-r8     chains by leaf, SRAM clocks on taps  global rt.  -9.4       -9.4       +14.9      0                 23,179
+r8     chains by leaf, SRAM clocks on taps  global rt.  -9.4       -9.4       +14.9      0         275     23,179
+r9     clock rule of double spacing only    route       -9.4       -9.4       +14.9      0         1       23,179
 =====  ===================================  ==========  =========  =========  =========  ========  ======  ==========
 
 Records: ``01-trial-placement.rst`` (r0 to r2), ``02-clock-tree-trials.rst``
 (tree settings on r1), ``03-tree-and-global-route.rst`` (r3 to r6),
-``04-planned-clock-tree.rst`` (r7 and r8). The DRC count
-of r6 is the router's markers after its first pass, and that of r7 after its
-tenth; neither was the last. From r7 on, the slack is the flow's after its
+``04-planned-clock-tree.rst`` (r7 to r9). The DRC count
+of r6 is the router's markers after its first pass, that of r7 and r8 after
+their tenth and that of r9 after its 43rd; none was the last. From r7 on, the slack is the flow's after its
 repair at the tree stage, since global routing runs no repair.

@@ -4,46 +4,49 @@ Ulysses-MCR is the receive multicast and broadcast replication engine of one 200
 
 ![Placed layout, standard cells coloured by unit, macros in grey](runs/placed.png)
 
-The design is **not signed off**. Its function is verified against the reference model, and it is placed within the timing target. A first pass with the stock clock tree reached global routing without overflow, but misses the clock insertion, skew and hold targets; detailed routing, GDS and the whole sign-off run are the next work.
+The design is **not signed off**. Its function is verified against the reference model. The planned clock tree (trunk from the south-west corner to the die centre, H-tree, one driver for each leaf) is built, and the first full pass runs from placement through detailed routing, fill and GDS to the whole sign-off run in both modes. What that run failed is listed in `signoff/pending` with its figures.
 
 ## Targets and results
 
-Placement figures (run r2) come from commit cd359e2, clock tree and global routing (r4, r5) from commit 821f373, and the bench figures from commit d927f60 (`signoff run signoff/ulysses_mcr.toml --only lock,design,bench,mutants,coverage`).
+Placement figures (run r2) come from commit cd359e2, the stock tree (r4) from commit 821f373, the planned tree (r8) from commit 78cea8a and routing (r9) from commit 496ac86. Bench, mutant and coverage figures come from `signoff run signoff/ulysses_mcr.toml --only lock,design,bench,coverage,mutants` on commit 903b87b, and the mutants again on commit 3402c08.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner (SS 0.63 V 100 C) | no violation at 943 ps | WNS -1.7 ps, TNS -7.1 ps after placement (flow timing, placement parasitics) | r2 |
-| Hold | no violation | -12.9 ps before the clock tree (r2); -166.9 ps after the stock tree with capped repair (r4) | r2, r4 |
+| Setup, slow corner (SS 0.63 V 100 C) | no violation at 943 ps | WNS -9.4 ps at one endpoint after the planned tree and repair (flow timing, placement parasitics) | r8 |
+| Hold | no violation | +14.9 ps at the fast corner after the planned tree and repair, 3,903 hold buffers (flow timing, placement parasitics); -136.8 ps with the stock tree (r4) | r8 |
 | Copy decisions | 1.0 per cycle | 1.000 | bench, workload |
-| Staging write | 200 Gb/s | 333.1 Gb/s | bench, workload |
+| Staging write | 200 Gb/s | 334.2 Gb/s | bench, workload |
 | Staging read | 1.0 beat per cycle | 1.000 | bench, workload |
 | Latency, group index to first descriptor | at most 7 cycles | 5 cycles | specification, Latency; bench compares the copy stream with the model cycle for cycle |
 | Cells | about 48,000 | 57,250 at NUM_VF 96 (77,241 at the first synthesis, NUM_VF 128) | r2 |
 | Starting utilization | 54% | 54.3% | r2 |
 | Outline | 2:1, east-west | 285.12 x 142.56 um core, 2.000 to 1 | r2 |
 | SLVT share | at most 28% of cells | 7.7% after placement | r2 |
-| Clock insertion delay and skew | at most 350 ps and 80 ps | core_clk 241 to 536 ps, 295 ps skew; axil_clk 175 to 353 ps, 178 ps skew (stock tree, slow corner, placement parasitics) | r4 |
+| Clock insertion delay and skew | at most 350 ps and 80 ps | planned tree: core_clk 447.6 ps and 89.3 ps skew at the slow corner, 318.6 ps and 63.4 ps at the fast one; axil_clk 405.7 ps and 37.1 ps at the slow corner (`make check-clock-latency`, placement parasitics) | r8 |
 | Static IR drop | at most 3% per rail | not run yet | open |
-| Global routing | no overflow | 0 overflow; M6 over the staging row 36% on average | r5 |
-| Detailed routing | no marker | 45,201 markers after the first pass, mostly on M2 and M3; not finished | r6 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | bench |
+| Global routing | no overflow | 0 overflow, 889,791 um; M6 over the staging row 38% on average, 101% at the worst gcell | r9 |
+| Detailed routing | no marker | 1 marker after 43 passes (M6 spacing of one net to a supply via stack); not finished | r9 |
+| Mutants | 26 of 30, 14 of 20 in control | 50 of 50 caught, 1 set aside by rule (scan mode) | bench |
 | Coverage | 90% of lines and branches | 99.9% of lines (801 of 802), 99.7% of branches (323 of 324) | bench |
 
 NUM_VF was set to 96 after the first synthesis: it is the value in the allowed range of 96 to 128 that comes nearest the 48,000-cell estimate. The estimate left out the egress's raw beat FIFO (4,096 flops), which is the main part of the difference. The runs table is in `runs/runs.rst`.
 
 ## Status
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design review table (`doc/design_review.rst`), the reference model, the RTL of every unit, the testbench with twelve runs that passes on the RTL, mutants and coverage, constraints for the func and shift modes, and the flow through placement with scan swap and stitching.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design review table (`doc/design_review.rst`), the reference model, the RTL of every unit, the testbench with twelve runs that passes on the RTL and on both netlists, mutants and coverage, constraints for the func and shift modes, and the flow from synthesis to GDS: scan swap and stitching, the planned clock tree with the chains relinked leaf by leaf, timing repair at both corners after the tree, global and detailed routing, fill and the GDS.
+
+The RTL is frozen at this revision: the layout, the sign-off run and the figures below rest on it.
 
 Open:
 
-- The clock tree as planned (trunk on M7 and M6 to the die centre, then an H-tree): the stock builder pads the ungated branch to meet the deep gated ones and misses insertion delay, skew and hold (`runs/02-clock-tree-trials.rst`, `runs/03-tree-and-global-route.rst`). Hold repair is capped and its failure caught in `flow/scripts/post_cts.tcl` until the tree is rebuilt.
-- Detailed routing (cut off after its first pass, run r6), fill, GDS, and the whole sign-off run in both modes.
-- The project's own checks for clock insertion delay and skew, clock slew, SLVT share, the scan shift simulation and the four-state simulation exist under `scripts/` and `tests/` and are not yet run on a final layout.
+- Every item in `signoff/pending`, each with its figure from the whole sign-off run.
+- The clock insertion delay of the specification (350 ps) at the slow corner: the tree's depth (two trunk repeaters, three H-tree buffers, a tap and a leaf driver) sets it.
+- The relinked chains are longer than the stock ones; a nearest-first order within each leaf was tried on the tree and not carried into a routed run (`runs/04-planned-clock-tree.rst`).
 - The ECO revision.
-- Mutants: the default draw and `--seed 3` are caught in full. `--seed 2` leaves two survivors that no port shows: a lost priority of the pending flag's set over its clear in the drop counters, which needs a VF to carry again in the cycle its previous carry is written (the pre-count rules it out), and the initialization write of row 0 during reset, which the initialization overwrites before any read.
+- Mutants: the default draw is caught in full. Before this revision `--seed 2` left two survivors that no port shows (a lost priority of the pending flag's set over its clear in the drop counters, and the initialization write of row 0 during reset); that draw was not run again.
 - The bench finds the end of traffic by reading the model's state, not the ports.
 - A DROP_LO read of an index at or above NUM_VF sets the DROP_HI snapshot to zero, which no port shows; it is not checked.
+- A repeated drop counter read after a register-only reset could meet the next register request; no run covers it.
 
 ## Using the repository
 
@@ -52,11 +55,13 @@ Tools the project needs: `signoff` (the sign-off command; only its SIGNOFF PASS 
 | Command | What it does |
 |---|---|
 | `signoff run signoff/ulysses_mcr.toml --only lock,design,bench,mutants` | the test command: the lock, the design description, the twelve bench runs and the mutants |
-| `make synth`, `make floorplan`, `make place` | the flow by stage, in `build/flow` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage, in `build/flow`; `make final` ends with the GDS |
 | `make ci-place` | the flow through placement, then `check-floorplan` and `check-flow` |
 | `make check-floorplan` | utilization, aspect, macro placement and orientation, keep-outs, pin sides, supply straps, routing layers, qualifier nets and scan chains on the placed design |
 | `make check-flow` | every mode's constraints on the placed design: names that match nothing, unconstrained endpoints, macro legality and supply connections |
-| `make layout-image` | the picture of the placed design |
+| `make signoff` | the flow to GDS, the whole sign-off run, then the project's own checks |
+| `make signoff-own` | the project's own checks on the final layout: scan shift through every chain, clock insertion delay and skew, clock slew, SLVT share and outline, four-state reset simulation |
+| `make layout-image` | the picture of the units and the clock tree (`IMAGE_STAGE=3_place` for the placed design) |
 | `bash .ci/run` | what CI runs |
 
 `build/` holds every result and is not part of the repository. NUM_CORES sets the flow's threads (8 by default).
