@@ -25,7 +25,7 @@ Placement figures (run r2) come from commit cd359e2, the stock tree (r4) from co
 | Clock insertion delay and skew | at most 350 ps and 80 ps | planned tree: core_clk 447.6 ps and 89.3 ps skew at the slow corner, 318.6 ps and 63.4 ps at the fast one; axil_clk 405.7 ps and 37.1 ps at the slow corner (`make check-clock-latency`, placement parasitics) | r8 |
 | Static IR drop | at most 3% per rail | not run yet | open |
 | Global routing | no overflow | 0 overflow, 889,791 um; M6 over the staging row 38% on average, 101% at the worst gcell | r9 |
-| Detailed routing | no marker | 1 marker after 43 passes (M6 spacing of one net to a supply via stack); not finished | r9 |
+| Detailed routing | no marker | routed; sign-off routing check passes; DRC deck fails M6.W.2 at 728 places in the grid's via landings; sign-off slack -145.8 ps setup, -19.7 ps hold, 232 slew misses (whole sign-off run in groups, routed r9) | r9 |
 | Mutants | 26 of 30, 14 of 20 in control | 50 of 50 caught, 1 set aside by rule (scan mode) | bench |
 | Coverage | 90% of lines and branches | 99.9% of lines (801 of 802), 99.7% of branches (323 of 324) | bench |
 
