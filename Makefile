@@ -6,8 +6,9 @@ NUM_CORES ?= 8
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
-# DFFHQx4 and DFFLQx4 have no scan twin.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+# DFFHQx4 and DFFLQx4 have no scan twin. The scan flops are free, so that repair can size the SDFHx1 that the
+# swap puts in (run r9 missed setup behind SDFHx1 outputs with 300 ps slews); synthesis maps no flop to them.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
 ORFS = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \

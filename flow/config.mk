@@ -67,8 +67,14 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(MCR_FLOW_DIR)/scripts/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MCR_FLOW_DIR)/scripts/row_congestion.tcl
-# No repair after global routing while the tree leaves hold misses that repair cannot close
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global routing, with its parasitics: run r9 had none, and setup went from -9.4 ps on
+# placement parasitics to -116 ps at global route and -145.8 ps routed. route_setup.tcl sets the margin
+# for this repair.
+export SKIP_INCREMENTAL_REPAIR = 0
+# Slew and capacitance repair keep a tenth of the limit in hand for the routed wires (run r9: 232 pins over
+# the 320 ps slew limit after routing).
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(MCR_FLOW_DIR)/scripts/final_report.tcl

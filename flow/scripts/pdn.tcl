@@ -16,7 +16,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 12.0 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # Space the cuts of the M5 to M8 stack and of the M8 to M9 vias, because pdngen's default arrays break the via spacing rules.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# The stack's landings on M6 run along the M8 strap: with the strap's 20 rows of cuts they were 1.574 um tall, and the
+# kit's M6.W.2 allows 0.64 um across an M6 shape (728 markers in the GDS of run r9). Eight rows give 0.614 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM supply pins on M4, joined by the M5 straps that cross them

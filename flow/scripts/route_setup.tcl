@@ -21,3 +21,7 @@ foreach net [[ord::get_db_block] getNets] {
     assign_ndr -ndr MCR_CLOCK_2S -net [$net getName]
   }
 }
+
+# Repair after global routing aims 25 ps past zero: run r9 lost 30 ps of setup from global to detailed routing
+# (-116.1 ps to -145.8 ps at the slow corner). The placement and tree stages keep a margin of zero.
+set ::env(SETUP_SLACK_MARGIN) 25
