@@ -20,7 +20,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 
 RESULTS = $(WORK_HOME)/results/asap7/ulysses_mcr/base
 
-.PHONY: synth floorplan place cts route final ci-place check-floorplan check-flow layout-image
+.PHONY: synth floorplan place cts route final eco ci-place check-floorplan check-flow layout-image
 
 synth:
 	$(ORFS) synth
@@ -39,6 +39,18 @@ route:
 
 final:
 	$(ORFS) final
+
+# ECO stage on the routed database (flow/scripts/eco.tcl), in a flow variant of its own, then the flow's own
+# final report (extraction, netlist, DEF) and GDS on its result
+ECO_RESULTS = $(WORK_HOME)/results/asap7/ulysses_mcr/eco
+ECO_THREADS ?= $(NUM_CORES)
+eco: final
+	@mkdir -p $(ECO_RESULTS)
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  MCR_ECO_ODB=$(RESULTS)/6_final.odb MCR_ECO_SPEF=$(RESULTS)/6_final.spef
+	grep -q "^eco: done" $(WORK_HOME)/logs/asap7/ulysses_mcr/eco/6_0_eco.log
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 ci-place:
 	$(ORFS) $(RESULTS)/3_place.odb
@@ -65,18 +77,20 @@ check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_floorplan.tcl MCR_ODB=$(CHECK_ODB)
 
 # Pictures of the units and the clock tree, from a stage's database (IMAGE_STAGE=3_place before the tree)
+# The routed picture comes from the ECO stage's result.
 IMAGE_STAGE ?= 6_final
+IMAGE_RESULTS = $(if $(filter 6_final,$(IMAGE_STAGE)),$(ECO_RESULTS),$(RESULTS))
 layout-image:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/unit_map.tcl MCR_ODB=$(RESULTS)/$(IMAGE_STAGE).odb MCR_BOXES=$(WORK_HOME)/$(IMAGE_STAGE)_boxes.csv
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/unit_map.tcl MCR_ODB=$(IMAGE_RESULTS)/$(IMAGE_STAGE).odb MCR_BOXES=$(WORK_HOME)/$(IMAGE_STAGE)_boxes.csv
 	python3 $(CURDIR)/flow/scripts/unit_map.py $(WORK_HOME)/$(IMAGE_STAGE)_boxes.csv $(WORK_HOME)/$(IMAGE_STAGE).png
 
 # Project checks that sign-off does not make
-# Each reads the final results unless given others, for example OWN_ODB=$(RESULTS)/3_place.odb.
+# Each reads the final results (the ECO stage's) unless given others, for example OWN_ODB=$(RESULTS)/3_place.odb.
 OWN_DIR ?= $(CURDIR)/build/checks
-OWN_RESULTS ?= $(RESULTS)
+OWN_RESULTS ?= $(ECO_RESULTS)
 OWN_ODB ?= $(OWN_RESULTS)/6_final.odb
 OWN_NETLIST ?= $(OWN_RESULTS)/6_final.v
-OWN_FLOORPLAN ?= $(OWN_RESULTS)/2_floorplan.odb
+OWN_FLOORPLAN ?= $(RESULTS)/2_floorplan.odb
 OWN_SIGNOFF ?= $(CURDIR)/build/signoff/ulysses_mcr
 OWN_SPEF ?= auto
 OWN_THREADS ?= 4
@@ -177,7 +191,7 @@ signoff-own:
 
 # The sign-off command on the final results, then the project checks
 # The command stays on a line of its own, without $(MAKE), so that make -n only prints it.
-signoff: final
+signoff: eco
 	@mkdir -p $(OWN_DIR)
 	@signoff run signoff/ulysses_mcr.toml; echo $$? > $(OWN_DIR)/signoff.status
 	@$(MAKE) --no-print-directory signoff-own; own=$$?; \

@@ -10,12 +10,15 @@ related_clocks = [["core_clk", "axil_clk"]]
 
 [vars]
 design = "design.json"
-results = "build/flow/results/asap7/ulysses_mcr/base"
+# The flow's results: synthesis in the base variant, the layout in the ECO stage's variant
+# (-D layout=base judges the routed layout before the ECO stage)
+flow = "build/flow/results/asap7/ulysses_mcr"
+layout = "eco"
 
 [files]
-synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+synth = "$flow/base/1_2_yosys.v"
+odb = "$flow/$layout/6_final.odb"
+gds = "$flow/$layout/6_final.gds"
 
 # Functional mode first, as the main mode
 [[mode]]
