@@ -79,8 +79,10 @@ Findings
        route from the port, 420 to 465 ps at the slow corner.
      - serious
      - Trunk to the die centre on wide M7 and M6 with repeaters, then an H-tree.
-     - ``make check-clock-latency`` after the tree; the first pass with the
-       stock builder misses (run r4), the planned trunk is not built yet
+     - ``make check-clock-latency`` after the tree; the stock builder
+       missed (run r4); the planned trunk and H-tree are built (runs r7 to
+       r10) and still miss the insertion delay at the slow corner (figures in
+       the README)
    * - R8
      - Over the macro row only M6 runs east-west, and stock straps leave too few
        tracks for the crossing.
@@ -88,7 +90,8 @@ Findings
      - No M6 straps over the row; register access to the group table through
        the north band.
      - global route congestion over the row, run r5: no overflow, M6 at 36%
-       on average
+       on average; run r10 with the planned tree: no overflow, M6 at 38% on
+       average and 90% at the worst gcell
    * - R9
      - The timing budget assumed a 60 ps flop.
      - minor

@@ -20,11 +20,18 @@ r6     detailed routing of r5               route, 1st  -8.3       -49.9      -1
 r7     planned tree, new placement          global rt.  -7.6       -7.6       -35.0      0         210     23,470
 r8     chains by leaf, SRAM clocks on taps  global rt.  -9.4       -9.4       +14.9      0         275     23,179
 r9     clock rule of double spacing only    route       -9.4       -9.4       +14.9      0         1       23,179
+r9s    whole sign-off run on r9             sign-off    -145.8     -143,694   -19.7      0         728     23,179
+r10    repair after global route, 8-row     global rt.  +2.7       0          +14.4      0                 23,415
+       grid vias, scan flops sizable
 =====  ===================================  ==========  =========  =========  =========  ========  ======  ==========
 
 Records: ``01-trial-placement.rst`` (r0 to r2), ``02-clock-tree-trials.rst``
 (tree settings on r1), ``03-tree-and-global-route.rst`` (r3 to r6),
-``04-planned-clock-tree.rst`` (r7 to r9). The DRC count
+``04-planned-clock-tree.rst`` (r7 to r9), ``05-repair-after-routing.rst``
+(sign-off of r9, the ECO stage on r9, r10). The DRC count
 of r6 is the router's markers after its first pass, that of r7 and r8 after
-their tenth and that of r9 after its 43rd; none was the last. From r7 on, the slack is the flow's after its
+their tenth and that of r9 after its 43rd; none was the last. r9s is the
+sign-off run (slack from sign-off's timing, slow and fast corner; DRC count
+from the sign-off deck). r10's slack is the flow's after its repair at global
+routing, on global-route parasitics. From r7 on, the slack is the flow's after its
 repair at the tree stage, since global routing runs no repair.

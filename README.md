@@ -35,7 +35,7 @@ NUM_VF was set to 96 after the first synthesis: it is the value in the allowed r
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design review table (`doc/design_review.rst`), the reference model, the RTL of every unit, the testbench with twelve runs that passes on the RTL and on both netlists, mutants and coverage, constraints for the func and shift modes, and the flow from synthesis to GDS: scan swap and stitching, the planned clock tree with the chains relinked leaf by leaf, timing repair at both corners after the tree, global and detailed routing, fill and the GDS.
 
-The RTL is frozen at this revision: the layout, the sign-off run and the figures below rest on it.
+The RTL is frozen at commit d927f60, the last change to `rtl/`: the layouts, the sign-off runs and the figures below rest on it. A later RTL change needs a reason from a report, a review or a failing test.
 
 Open:
 
@@ -56,10 +56,11 @@ Tools the project needs: `signoff` (the sign-off command; only its SIGNOFF PASS 
 |---|---|
 | `signoff run signoff/ulysses_mcr.toml --only lock,design,bench,mutants` | the test command: the lock, the design description, the twelve bench runs and the mutants |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage, in `build/flow`; `make final` ends with the GDS |
+| `make eco` | the ECO stage on the routed database (`flow/scripts/eco.tcl`): slew, setup and hold repair on the extraction, the grid vias held to M6.W.2, incremental routing, fill, then the flow's final report and GDS in the variant `eco`; sign-off and the own checks read this result |
 | `make ci-place` | the flow through placement, then `check-floorplan` and `check-flow` |
 | `make check-floorplan` | utilization, aspect, macro placement and orientation, keep-outs, pin sides, supply straps, routing layers, qualifier nets and scan chains on the placed design |
 | `make check-flow` | every mode's constraints on the placed design: names that match nothing, unconstrained endpoints, macro legality and supply connections |
-| `make signoff` | the flow to GDS, the whole sign-off run, then the project's own checks |
+| `make signoff` | the flow to GDS, the ECO stage, the whole sign-off run, then the project's own checks |
 | `make signoff-own` | the project's own checks on the final layout: scan shift through every chain, clock insertion delay and skew, clock slew, SLVT share and outline, four-state reset simulation |
 | `make layout-image` | the picture of the units and the clock tree (`IMAGE_STAGE=3_place` for the placed design) |
 | `bash .ci/run` | what CI runs |
