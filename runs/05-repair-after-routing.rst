@@ -93,3 +93,61 @@ repair at all). Repair took 54 minutes, the last 20 of them chasing the
 
 The design area grew from 22,531 um2 placed to 22,858 um2 after the tree and
 23,415 um2 after global routing.
+
+Detailed routing of r10 started at 16:41 on 8 threads (27 to 30 GB). The
+router's markers after each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 5
+     - 7
+     - 15
+     - 23
+     - 31
+     - 35 to 52
+   * - Markers
+     - 37,016
+     - 10,074
+     - 7,744
+     - 1,387
+     - 593
+     - 349
+     - 37
+     - 10
+     - 2
+     - 1
+
+Every marker after pass 10 lay within 12 um of the west edge, between
+y = 90 and 110 um (pass 10: 50 end-of-line keep-out, 37 short, 23 metal
+spacing markers, on M2 to M4). There the s_axis_tdata pins stand on M4 at a
+0.096 um pitch, and the placed database holds 2,229 cells in a 12 by 25 um box,
+1,620 of them BUFx2: the hold buffers of those inputs, whose minimum input
+delay is 0 ps from the mean clock arrival while their registers' leaves
+arrive up to the tree's skew later. Pass 53 (stubborn tiles) had run 42
+minutes at 20:05 with the one marker left; the run had not finished when this
+record was written, so r10 has no final report, GDS or sign-off run yet.
+
+The ECO stage's routing step relies on the router keeping the wiring that it
+reads from the database. On the platform's own gcd example this held: with
+20 cells resized, incremental global routing took the wires off 86 of 431
+nets, and detailed routing started from 21 markers (63 when routed from
+nothing) and restored all 431.
+
+Left open
+---------
+
+- r10's detailed routing, final report and GDS, then the ECO stage and the
+  whole sign-off run on its result.
+- The input hold buffers at the west edge: the cluster is what slows the
+  router's last passes in r9 and r10 alike. A minimum input delay for
+  s_axis_* from the interface's budget, or a shorter clock insertion delay,
+  would shrink it; neither was tried.
+- Repair after global routing spent 20 of its 54 minutes chasing the 25 ps
+  margin at one endpoint (u_egress.raw_count[3]), which misses by 9 to 13 ps
+  at every stage before it.

@@ -23,6 +23,7 @@ r9     clock rule of double spacing only    route       -9.4       -9.4       +1
 r9s    whole sign-off run on r9             sign-off    -145.8     -143,694   -19.7      0         728     23,179
 r10    repair after global route, 8-row     global rt.  +2.7       0          +14.4      0                 23,415
        grid vias, scan flops sizable
+r10    detailed routing of r10              route       +2.7       0          +14.4      0         1       23,415
 =====  ===================================  ==========  =========  =========  =========  ========  ======  ==========
 
 Records: ``01-trial-placement.rst`` (r0 to r2), ``02-clock-tree-trials.rst``
@@ -33,5 +34,6 @@ of r6 is the router's markers after its first pass, that of r7 and r8 after
 their tenth and that of r9 after its 43rd; none was the last. r9s is the
 sign-off run (slack from sign-off's timing, slow and fast corner; DRC count
 from the sign-off deck). r10's slack is the flow's after its repair at global
-routing, on global-route parasitics. From r7 on, the slack is the flow's after its
+routing, on global-route parasitics; its DRC count is the router's after pass
+52, which was not the last. From r7 on, the slack is the flow's after its
 repair at the tree stage, since global routing runs no repair.

@@ -4,16 +4,16 @@ Ulysses-MCR is the receive multicast and broadcast replication engine of one 200
 
 ![Placed layout, standard cells coloured by unit, macros in grey](runs/placed.png)
 
-The design is **not signed off**. Its function is verified against the reference model. The planned clock tree (trunk from the south-west corner to the die centre, H-tree, one driver for each leaf) is built, and the first full pass runs from placement through detailed routing, fill and GDS to the whole sign-off run in both modes. What that run failed is listed in `signoff/pending` with its figures.
+The design is **not signed off**. Its function is verified against the reference model. The planned clock tree (trunk from the south-west corner to the die centre, H-tree, one driver for each leaf) is built, and the first full pass (r9) ran from placement through detailed routing, fill and GDS to the whole sign-off run in both modes. What that run failed is listed in `signoff/pending` with its figures. The next run (r10) adds repair after global routing, sizable scan flops and grid vias within the M6 width rule; it met timing at global routing and was still in detailed routing, with one marker left, when this revision was written. An ECO stage on the routed database (`make eco`) is in the flow and has not yet run through on a routed layout.
 
 ## Targets and results
 
-Placement figures (run r2) come from commit cd359e2, the stock tree (r4) from commit 821f373, the planned tree (r8) from commit 78cea8a and routing (r9) from commit 496ac86. Bench, mutant and coverage figures come from `signoff run signoff/ulysses_mcr.toml --only lock,design,bench,coverage,mutants` on commit 903b87b, and the mutants again on commit 3402c08.
+Placement figures (run r2) come from commit cd359e2, the stock tree (r4) from commit 821f373, the planned tree (r8) from commit 78cea8a, routing and the whole sign-off run (r9) from commit 496ac86, and r10 from commit 27b8138. Bench, mutant and coverage figures come from `signoff run signoff/ulysses_mcr.toml --only lock,design,bench,coverage,mutants` on commit 903b87b, and the mutants again on commit 3402c08.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner (SS 0.63 V 100 C) | no violation at 943 ps | WNS -9.4 ps at one endpoint after the planned tree and repair (flow timing, placement parasitics) | r8 |
-| Hold | no violation | +14.9 ps at the fast corner after the planned tree and repair, 3,903 hold buffers (flow timing, placement parasitics); -136.8 ps with the stock tree (r4) | r8 |
+| Setup, slow corner (SS 0.63 V 100 C) | no violation at 943 ps | sign-off: -145.8 ps, 1,857 endpoints (routed r9, no repair after global routing); flow timing at global routing after repair: +2.7 ps, TNS 0 (r10) | r9, r10 |
+| Hold | no violation | sign-off: -19.7 ps at FF, 129 endpoints, scan inputs (r9); flow timing at global routing after repair: +14.4 ps at the fast corner, 4,731 hold buffers (r10) | r9, r10 |
 | Copy decisions | 1.0 per cycle | 1.000 | bench, workload |
 | Staging write | 200 Gb/s | 334.2 Gb/s | bench, workload |
 | Staging read | 1.0 beat per cycle | 1.000 | bench, workload |
@@ -23,9 +23,9 @@ Placement figures (run r2) come from commit cd359e2, the stock tree (r4) from co
 | Outline | 2:1, east-west | 285.12 x 142.56 um core, 2.000 to 1 | r2 |
 | SLVT share | at most 28% of cells | 7.7% after placement | r2 |
 | Clock insertion delay and skew | at most 350 ps and 80 ps | planned tree: core_clk 447.6 ps and 89.3 ps skew at the slow corner, 318.6 ps and 63.4 ps at the fast one; axil_clk 405.7 ps and 37.1 ps at the slow corner (`make check-clock-latency`, placement parasitics) | r8 |
-| Static IR drop | at most 3% per rail | not run yet | open |
-| Global routing | no overflow | 0 overflow, 889,791 um; M6 over the staging row 38% on average, 101% at the worst gcell | r9 |
-| Detailed routing | no marker | routed; sign-off routing check passes; DRC deck fails M6.W.2 at 728 places in the grid's via landings; sign-off slack -145.8 ps setup, -19.7 ps hold, 232 slew misses (whole sign-off run in groups, routed r9) | r9 |
+| Static IR drop | at most 3% per rail | 1.04% on VDD, 1.13% on VSS (sign-off, routed r9, with the 20-row grid vias) | r9 |
+| Global routing | no overflow | 0 overflow, 874,188 um; M6 over the staging row 38% on average, 90% at the worst gcell | r10 |
+| Detailed routing | no marker | r9: routed, sign-off routing check passes; DRC deck fails M6.W.2 at 728 places in the grid's via landings, 232 slew misses at sign-off. r10: 1 marker after 52 passes, at the s_axis_tdata pins, not finished | r9, r10 |
 | Mutants | 26 of 30, 14 of 20 in control | 50 of 50 caught, 1 set aside by rule (scan mode) | bench |
 | Coverage | 90% of lines and branches | 99.9% of lines (801 of 802), 99.7% of branches (323 of 324) | bench |
 
@@ -39,7 +39,9 @@ The RTL is frozen at commit d927f60, the last change to `rtl/`: the layouts, the
 
 Open:
 
-- Every item in `signoff/pending`, each with its figure from the whole sign-off run.
+- Every item in `signoff/pending`, each with its figure from the whole sign-off run on r9.
+- r10: the end of detailed routing, the ECO stage and the whole sign-off run on its result (`runs/05-repair-after-routing.rst`).
+- The hold buffers of the s_axis_tdata inputs crowd the west edge (1,620 BUFx2 in 12 by 25 um), where the router's last passes stall in r9 and r10.
 - The clock insertion delay of the specification (350 ps) at the slow corner: the tree's depth (two trunk repeaters, three H-tree buffers, a tap and a leaf driver) sets it.
 - The relinked chains are longer than the stock ones; a nearest-first order within each leaf was tried on the tree and not carried into a routed run (`runs/04-planned-clock-tree.rst`).
 - The ECO revision.
