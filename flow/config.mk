@@ -76,5 +76,10 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 
+# detailed routing
+# Stop after 40 passes. Past that the router only retries a last marker tile for hours, and the ECO stage routes
+# again anyway.
+export DETAILED_ROUTE_END_ITERATION = 40
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(MCR_FLOW_DIR)/scripts/final_report.tcl
