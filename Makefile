@@ -47,7 +47,8 @@ ECO_THREADS ?= $(NUM_CORES)
 eco: final
 	@mkdir -p $(ECO_RESULTS)
 	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  MCR_ECO_ODB=$(RESULTS)/6_final.odb MCR_ECO_SPEF=$(RESULTS)/6_final.spef
+	  MCR_ECO_ODB=$(RESULTS)/6_final.odb MCR_ECO_SPEF=$(RESULTS)/6_final.spef \
+	  MCR_ECO_DRC=$(WORK_HOME)/reports/asap7/ulysses_mcr/base/5_route_drc.rpt
 	grep -q "^eco: done" $(WORK_HOME)/logs/asap7/ulysses_mcr/eco/6_0_eco.log
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds

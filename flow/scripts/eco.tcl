@@ -174,6 +174,25 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
+
+# Route the nets of the flow's remaining routing markers again as well
+set marker_nets 0
+if {[info exists ::env(MCR_ECO_DRC)] && $::env(MCR_ECO_DRC) ne ""} {
+  set report [open $::env(MCR_ECO_DRC)]
+  foreach line [split [read $report] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} { continue }
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched $name]} {
+        dict set touched $name 1
+        incr marker_nets
+      }
+    }
+  }
+  close $report
+}
+puts "eco: $marker_nets more nets from the routing markers"
+
 set rerouted 0
 dict for {name _} $touched {
   set net [$block findNet $name]
@@ -186,6 +205,7 @@ puts "eco: $changed_cells cells new, resized or moved; $rerouted nets lose their
 eco_report "placed"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} { lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) }
 if {[env_var_exists_and_non_empty dbProcessNode]} { lappend route_args -db_process_node $::env(dbProcessNode) }
 if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
 if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
