@@ -20,7 +20,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 
 RESULTS = $(WORK_HOME)/results/asap7/ulysses_mcr/base
 
-.PHONY: synth floorplan place cts route final eco ci-place check-floorplan check-flow layout-image
+.PHONY: synth floorplan place cts route final eco1 eco ci-place check-floorplan check-flow layout-image
 
 synth:
 	$(ORFS) synth
@@ -41,17 +41,29 @@ final:
 	$(ORFS) final
 
 # ECO stage on the routed database (flow/scripts/eco.tcl), in a flow variant of its own, then the flow's own
-# final report (extraction, netlist, DEF) and GDS on its result
-ECO_RESULTS = $(WORK_HOME)/results/asap7/ulysses_mcr/eco
+# final report (extraction, netlist, DEF) and GDS on its result.
+# A second round reads the first round's extraction, because a round times the nets that its repairs create
+# without wires: on r10 the first round read +0.2 ps of setup slack and its extraction -70.1 ps.
+ECO_RESULTS = $(WORK_HOME)/results/asap7/ulysses_mcr/eco2
 ECO_THREADS ?= $(NUM_CORES)
-eco: final
-	@mkdir -p $(ECO_RESULTS)
-	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  MCR_ECO_ODB=$(RESULTS)/6_final.odb MCR_ECO_SPEF=$(RESULTS)/6_final.spef \
-	  MCR_ECO_DRC=$(WORK_HOME)/reports/asap7/ulysses_mcr/base/5_route_drc.rpt
-	grep -q "^eco: done" $(WORK_HOME)/logs/asap7/ulysses_mcr/eco/6_0_eco.log
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Run one round: its variant, the variant that it reads, and that variant's routing marker report
+define eco_round
+	@mkdir -p $(WORK_HOME)/results/asap7/ulysses_mcr/$(1)
+	$(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  MCR_ECO_ODB=$(WORK_HOME)/results/asap7/ulysses_mcr/$(2)/6_final.odb \
+	  MCR_ECO_SPEF=$(WORK_HOME)/results/asap7/ulysses_mcr/$(2)/6_final.spef \
+	  MCR_ECO_DRC=$(WORK_HOME)/reports/asap7/ulysses_mcr/$(2)/$(3)
+	grep -q "^eco: done" $(WORK_HOME)/logs/asap7/ulysses_mcr/$(1)/6_0_eco.log
+	cp $(WORK_HOME)/results/asap7/ulysses_mcr/$(1)/6_1_fill.sdc $(WORK_HOME)/results/asap7/ulysses_mcr/$(1)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
+endef
+
+eco1: final
+	$(call eco_round,eco,base,5_route_drc.rpt)
+
+eco: eco1
+	$(call eco_round,eco2,eco,eco_route_drc.rpt)
 
 ci-place:
 	$(ORFS) $(RESULTS)/3_place.odb

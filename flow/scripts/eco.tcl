@@ -87,13 +87,11 @@ if {$wide > 0} {
 }
 
 # --- Parasitics ------------------------------------------------------------------------------------------------
-# Repair re-estimates the nets that it changes from their global routes; every other net keeps its extraction.
+# Repair estimates the nets that it changes from placement; every other net keeps its extraction.
+# Estimates from global routes stop a second round: global routing skips nets that have wires, so the guides
+# of nets that the first round changed stay stale, and repair found routes to one pin of two (RSZ-0074).
 remove_fillers
-if {![grt::have_routes]} {
-  puts "eco: the database holds no global routes, routing globally again for the guides"
-  global_route -congestion_iterations 30
-}
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 # Reduced to one model a net on reading, which keeps each repair move's timing update short
 foreach corner {slow fast} {
   read_spef -reduce -corner $corner $::env(MCR_ECO_SPEF)
