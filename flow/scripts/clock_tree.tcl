@@ -1,20 +1,22 @@
 # Clock tree of the plan: trunk, H-tree and one driver for each leaf
 #
 # Both clocks enter at the south-west corner. For each clock this builds
-#   a trunk of two repeaters, up the west side and along the middle to the die centre,
-#   an H-tree of six halvings below the centre (64 tap boxes of 35.6 x 17.8 um), buffered at every second
-#   halving, so that each buffer drives the four centres of an H,
-#   in each tap box one tap buffer for every MCR_TAP_LEAVES leaves at most,
+#   a trunk up the west side and along the middle to the die centre, with a repeater at least every
+#   MCR_TRUNK_STEP um,
+#   an H-tree of six halvings below the centre (64 tap boxes of 35.6 x 17.8 um), buffered at the two
+#   upper halvings and then at every second one,
+#   in each tap box one tap buffer for every MCR_TAP_LEAVES leaves at most, and taps of their own for
+#   the SRAM clock pins,
 #   and one leaf driver for every cluster of at most MCR_LEAF_SINKS sinks.
 # A leaf driver is a buffer for ungated registers, or a copy of the register bank's clock gate for gated
-# ones, so that each leaf has one clock gate at most and every sink sits at the same
-# depth: two trunk repeaters, three H-tree buffers, a tap buffer and a leaf driver. SRAM clock pins hang on
-# the taps, one stage earlier. The axil_clk tree has
+# ones, so that each leaf has one clock gate at most and every register sits at the same
+# depth: the trunk repeaters, four H-tree buffers, a tap buffer and a leaf driver. SRAM clock pins hang on
+# taps of their own, one stage earlier. The axil_clk tree has
 # the same repeaters at the same places, pruned to the boxes that hold axil_clk sinks.
 # The stock tree builder is not run: clock_tree_synthesis is replaced by a report below.
 # The flow sources this file inside a procedure, so the names that the procedures below share are global.
 
-global block db dbu core_box keepouts levels cell_count
+global block db dbu core_box keepouts levels cell_count pin_caps
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -30,13 +32,28 @@ proc mcr_env {name default} {
 
 set leaf_sinks [mcr_env MCR_LEAF_SINKS 16]
 set levels [mcr_env MCR_HTREE_LEVELS 6]
-set trunk_master_name [mcr_env MCR_TRUNK_BUF BUFx24_ASAP7_75t_L]
-# Buffers of the H-tree levels that have one, from the centre down; the taps are sized by their load
-set level_master_names [mcr_env MCR_HTREE_BUFS "0 BUFx24_ASAP7_75t_L 2 BUFx24_ASAP7_75t_L 4 BUFx24_ASAP7_75t_L"]
-set tap_leaves [mcr_env MCR_TAP_LEAVES 24]
-set tap_master_names [mcr_env MCR_TAP_BUFS "3 BUFx6f_ASAP7_75t_L 8 BUFx12f_ASAP7_75t_L 16 BUFx16f_ASAP7_75t_L 1000 BUFx24_ASAP7_75t_L"]
-# Leaf drivers and taps by load: {most sinks, master} pairs, so that a light leaf is not much faster than a full one
-set leaf_buffer_names [mcr_env MCR_LEAF_BUFS "1000 BUFx12_ASAP7_75t_L"]
+# The trunk, the H-tree and the taps use SLVT buffers, about 230 cells. With LVT the eight stages from the
+# port to a register took 355 ps at SS on the flow's estimate, against 309 ps with SLVT. The leaf drivers
+# stay LVT.
+set trunk_master_name [mcr_env MCR_TRUNK_BUF BUFx16f_ASAP7_75t_SL]
+# Repeaters at equal steps, so that no trunk wire is longer than the step. The 145 um run from the west side
+# to the centre gave 20 ps of wire and a 65 ps slew at the H-tree root on minimum-width M7.
+set trunk_step [mcr_env MCR_TRUNK_STEP 150]
+# Buffers of the H-tree levels that have one, from the centre down; the taps are sized by their load.
+# Level 1 splits the centre's net, which otherwise runs 107 um to each of four loads. The lowest buffers sit
+# at level 5 and drive the taps of two boxes: at level 4 the densest four boxes put 18 taps on one buffer.
+set level_master_names [mcr_env MCR_HTREE_BUFS "0 BUFx16f_ASAP7_75t_SL 1 BUFx16f_ASAP7_75t_SL 2 BUFx24_ASAP7_75t_SL 5 BUFx16f_ASAP7_75t_SL"]
+# Taps: at most so many leaves and so much input capacitance (fF) each, sized by that capacitance.
+# A tap of 24 leaves drove about 55 fF with an 80 ps slew and was 40 ps later than a light one.
+set tap_leaves [mcr_env MCR_TAP_LEAVES 8]
+set tap_load [mcr_env MCR_TAP_LOAD 30]
+set tap_master_names [mcr_env MCR_TAP_BUFS "8 BUFx6f_ASAP7_75t_SL 1000 BUFx12f_ASAP7_75t_SL"]
+# Each SRAM clock pin is 25 fF
+set macro_tap_pins [mcr_env MCR_MACRO_TAP_PINS 2]
+set macro_tap_names [mcr_env MCR_MACRO_TAP_BUFS "30 BUFx16f_ASAP7_75t_SL 1000 BUFx24_ASAP7_75t_SL"]
+# Leaf drivers by load: {most sinks, master} pairs, so that a light leaf is not much faster than a full one
+# BUFx12 took 42 ps for 16 sinks at SS, BUFx12f about 30 ps
+set leaf_buffer_names [mcr_env MCR_LEAF_BUFS "1000 BUFx12f_ASAP7_75t_L"]
 set leaf_gate_names [mcr_env MCR_LEAF_ICGS "4 ICGx2_ASAP7_75t_L 10 ICGx3_ASAP7_75t_L 1000 ICGx5_ASAP7_75t_L"]
 
 proc mcr_sized {table count} {
@@ -46,6 +63,30 @@ proc mcr_sized {table count} {
     }
   }
   error "clock_tree: no size for $count loads in $table"
+}
+
+# Input capacitance (fF) of a master's pin, from the first Liberty that has it
+set pin_caps [dict create]
+proc mcr_pin_cap {master_name pin_name} {
+  if {![dict exists $::pin_caps $master_name/$pin_name]} {
+    set port [lindex [get_lib_pins $master_name/$pin_name] 0]
+    dict set ::pin_caps $master_name/$pin_name [get_property $port capacitance]
+  }
+  return [dict get $::pin_caps $master_name/$pin_name]
+}
+
+# Sum of the input capacitance of {object x y kind} leaves: a driver's input or an SRAM clock pin
+proc mcr_leaf_load {leaves} {
+  set load 0.0
+  foreach leaf $leaves {
+    lassign $leaf object x y kind
+    if {$kind eq "pin"} {
+      set load [expr {$load + [mcr_pin_cap [[[$object getInst] getMaster] getName] [[$object getMTerm] getName]]}]
+    } else {
+      set load [expr {$load + [mcr_pin_cap [[$object getMaster] getName] [[[mcr_pin $object in] getMTerm] getName]]}]
+    }
+  }
+  return $load
 }
 
 proc mcr_master {name} {
@@ -261,21 +302,33 @@ foreach clock {core_clk axil_clk} {
     dict lappend boxes [mcr_box_path [lindex $sink 1] [lindex $sink 2]] $sink
   }
 
-  # Trunk: one repeater by the port, one on the west side level with the centre, then the H-tree root
+  # Trunk: repeaters at equal steps along the route up the west side and east to the centre, the first by the port
   lassign [[$bterm getBBox] xMin] port_x
   lassign $core_box cx0 cy0 cx1 cy1
   set centre_x [expr {($cx0 + $cx1) / 2}]
   set centre_y [expr {($cy0 + $cy1) / 2}]
-  set t1 [mcr_place_cell $trunk_master_name mcr_${tag}_trunk_0 [expr {$port_x + $offset}] [expr {$cy0 + round(1.0 * $dbu)}]]
-  [mcr_pin $t1 in] connect $root_net
-  set t2 [mcr_place_cell $trunk_master_name mcr_${tag}_trunk_1 [expr {$port_x + $offset}] [expr {$centre_y + $offset}]]
-  set net [mcr_new_net mcr_${tag}_trunk_0]
-  [mcr_pin $t1 out] connect $net
-  [mcr_pin $t2 in] connect $net
-  set trunk_nets [list [$net getName]]
-  set upper_net [mcr_new_net mcr_${tag}_trunk_1]
-  [mcr_pin $t2 out] connect $upper_net
-  lappend trunk_nets [$upper_net getName]
+  set start_y [expr {$cy0 + round(1.0 * $dbu)}]
+  set rise [expr {$centre_y - $start_y}]
+  set trunk_length [expr {$rise + $centre_x - $port_x}]
+  set repeaters [expr {int(ceil(double($trunk_length) / ($trunk_step * $dbu)))}]
+  set net $root_net
+  set trunk_nets {}
+  for {set index 0} {$index < $repeaters} {incr index} {
+    set along [expr {$trunk_length * $index / $repeaters}]
+    if {$along <= $rise} {
+      set x [expr {$port_x + $offset}]
+      set y [expr {$start_y + $along}]
+    } else {
+      set x [expr {$port_x + $along - $rise}]
+      set y [expr {$centre_y + $offset}]
+    }
+    set repeater [mcr_place_cell $trunk_master_name mcr_${tag}_trunk_$index $x $y]
+    [mcr_pin $repeater in] connect $net
+    set net [mcr_new_net mcr_${tag}_trunk_$index]
+    [mcr_pin $repeater out] connect $net
+    lappend trunk_nets [$net getName]
+  }
+  set upper_net $net
 
   # H-tree nodes by path, from the root down; a node exists when its box holds sinks.
   # A level without a buffer passes its parent's net on, so that the buffer above drives an H.
@@ -327,14 +380,13 @@ foreach clock {core_clk axil_clk} {
     }
     # Leaves: {driver x y}
     set leaves {}
+    set macro_pins {}
     foreach group [lsort [dict keys $groups]] {
       set members [dict get $groups $group]
-      # SRAM clock pins hang on the tap itself, one stage ahead of the registers that feed them, since each
-      # SRAM input needs 50 ps of hold
+      # SRAM clock pins hang on taps of their own, one stage ahead of the registers that feed them, since
+      # each SRAM input needs 50 ps of hold
       if {$group eq "macro"} {
-        foreach sink $members {
-          lappend leaves [list [lindex $sink 0] [lindex $sink 1] [lindex $sink 2] pin]
-        }
+        set macro_pins $members
         continue
       }
       set k [expr {([llength $members] + $leaf_sinks - 1) / $leaf_sinks}]
@@ -373,12 +425,25 @@ foreach clock {core_clk axil_clk} {
         incr leaf_count
       }
     }
-    # Taps: one buffer for every tap_leaves leaves, each sized by its share
-    set k [expr {([llength $leaves] + $tap_leaves - 1) / $tap_leaves}]
+    # Taps: one buffer for every tap_leaves leaves, each sized by its share, then the SRAM pins' own taps
+    set shares {}
+    if {[llength $leaves] > 0} {
+      set k [expr {max(([llength $leaves] + $tap_leaves - 1) / $tap_leaves, int(ceil([mcr_leaf_load $leaves] / $tap_load)))}]
+      foreach share [mcr_clusters $leaves $k] {
+        lappend shares [list $tap_master_names $share]
+      }
+    }
+    if {[llength $macro_pins] > 0} {
+      set k [expr {([llength $macro_pins] + $macro_tap_pins - 1) / $macro_tap_pins}]
+      foreach share [mcr_clusters $macro_pins $k] {
+        lappend shares [list $macro_tap_names [lmap sink $share {list {*}[lrange $sink 0 2] pin}]]
+      }
+    }
     set copy 0
-    foreach share [mcr_clusters $leaves $k] {
+    foreach entry $shares {
+      lassign $entry sizes share
       lassign [mcr_centroid $share] x y
-      set tap [mcr_place_cell [mcr_sized $tap_master_names [llength $share]] mcr_${tag}_tap_${box_path}_$copy $x $y]
+      set tap [mcr_place_cell [mcr_sized $sizes [mcr_leaf_load $share]] mcr_${tag}_tap_${box_path}_$copy $x $y]
       [mcr_pin $tap in] connect $feed_net
       set tap_net [mcr_new_net mcr_${tag}_tap_${box_path}_$copy]
       [mcr_pin $tap out] connect $tap_net

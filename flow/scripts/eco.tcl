@@ -21,6 +21,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M7
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Free the HB delay cells for hold repair, as the tree and global-route stages do
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]

@@ -9,6 +9,11 @@ estimate_parasitics -placement
 report_clock_skew -include_internal_latency
 report_clock_latency -include_internal_latency
 
+# Free the HB delay cells for hold repair
+# The platform bars every *xp* cell, and with BUFx2 alone the ingress inputs took 1,620 hold buffers in runs r9
+# and r10.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
 # Repair slew, capacitance and fanout first: each clock gate's enable now reaches one copy of the gate in
 # every leaf of its bank, across the die.
 repair_design_helper

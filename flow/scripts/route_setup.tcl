@@ -11,13 +11,13 @@ set_global_routing_layer_adjustment M6-M7 0.0
 # The clock tree's trunk, H-tree and taps on M6 and M7; leaf nets, which reach registers, route as signals
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
 
-# Double spacing for the trunk and the two upper H-tree levels
+# Double spacing for the trunk and the three upper H-tree levels
 # The kit's width tables allow no double width on M2 to M7 (only 5 times the minimum and up), and a rule of
 # double width left 225 rect-only markers on these nets after ten passes of detailed routing, so the rule
 # widens the spacing only.
 create_ndr -name MCR_CLOCK_2S -spacing {*2}
 foreach net [[ord::get_db_block] getNets] {
-  if {[regexp {^mcr_(core|axil)_(trunk_|h0_|h2_)} [$net getName]]} {
+  if {[regexp {^mcr_(core|axil)_(trunk_|h0_|h1_|h2_)} [$net getName]]} {
     assign_ndr -ndr MCR_CLOCK_2S -net [$net getName]
   }
 }
@@ -25,3 +25,8 @@ foreach net [[ord::get_db_block] getNets] {
 # Repair after global routing aims 25 ps past zero: run r9 lost 30 ps of setup from global to detailed routing
 # (-116.1 ps to -145.8 ps at the slow corner). The placement and tree stages keep a margin of zero.
 set ::env(SETUP_SLACK_MARGIN) 25
+
+# Free the HB delay cells for hold repair
+# The platform bars every *xp* cell, and with BUFx2 alone the ingress inputs took 1,620 hold buffers in runs r9
+# and r10.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
