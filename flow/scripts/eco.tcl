@@ -24,6 +24,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Free the HB delay cells for hold repair, as the tree and global-route stages do
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
