@@ -25,8 +25,3 @@ foreach net [[ord::get_db_block] getNets] {
 # Repair after global routing aims 25 ps past zero: run r9 lost 30 ps of setup from global to detailed routing
 # (-116.1 ps to -145.8 ps at the slow corner). The placement and tree stages keep a margin of zero.
 set ::env(SETUP_SLACK_MARGIN) 25
-
-# Free the HB delay cells for hold repair
-# The platform bars every *xp* cell, and with BUFx2 alone the ingress inputs took 1,620 hold buffers in runs r9
-# and r10.
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
