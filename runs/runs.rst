@@ -23,17 +23,26 @@ r9     clock rule of double spacing only    route       -9.4       -9.4       +1
 r9s    whole sign-off run on r9             sign-off    -145.8     -143,694   -19.7      0         728     23,179
 r10    repair after global route, 8-row     global rt.  +2.7       0          +14.4      0                 23,415
        grid vias, scan flops sizable
-r10    detailed routing of r10              route       +2.7       0          +14.4      0         1       23,415
+r10    detailed routing of r10, 40 passes   route       -39.2      -2,905     +2.9       0         1       23,415
+r10e1  first ECO round on r10               ECO         -70.1      -9,450     +5.5       0         0       23,424
+r10s   whole sign-off run on r10e1          sign-off    -70.1      -9,456     +5.5       0         0
+r11    HB hold cells, pins 4 tracks apart   global rt.  -38.8      -38.8      +15.0      0                 23,159
+r12    HB hold cells, reworked clock tree   global rt.  -11.6      -11.6      +15.0      0                 23,158
 =====  ===================================  ==========  =========  =========  =========  ========  ======  ==========
 
 Records: ``01-trial-placement.rst`` (r0 to r2), ``02-clock-tree-trials.rst``
 (tree settings on r1), ``03-tree-and-global-route.rst`` (r3 to r6),
 ``04-planned-clock-tree.rst`` (r7 to r9), ``05-repair-after-routing.rst``
-(sign-off of r9, the ECO stage on r9, r10). The DRC count
+(sign-off of r9, the ECO stage on r9, r10 to global routing),
+``06-eco-rounds-hold-cells-tree.rst`` (r10 routed, its ECO rounds and
+sign-off, r11, the tree trials, r12). The DRC count
 of r6 is the router's markers after its first pass, that of r7 and r8 after
 their tenth and that of r9 after its 43rd; none was the last. r9s is the
 sign-off run (slack from sign-off's timing, slow and fast corner; DRC count
-from the sign-off deck). r10's slack is the flow's after its repair at global
-routing, on global-route parasitics; its DRC count is the router's after pass
-52, which was not the last. From r7 on, the slack is the flow's after its
+from the sign-off deck). r10's slack is that of the flow's final report on its
+extraction, and its DRC count the router's after its last pass (40). r10e1's
+slack comes from the flow's final report on the round's extraction, its DRC
+count from the round's router; r10s is sign-off's, with the DRC count of its
+deck over the rules that it judges. r11 and r12 give the flow's slack after
+the repair at global routing, on global-route parasitics. From r7 on, the slack is the flow's after its
 repair at the tree stage, since global routing runs no repair.

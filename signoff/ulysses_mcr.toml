@@ -10,10 +10,10 @@ related_clocks = [["core_clk", "axil_clk"]]
 
 [vars]
 design = "design.json"
-# The flow's results: synthesis in the base variant, the layout in the ECO stage's variant
-# (-D layout=base judges the routed layout before the ECO stage)
+# The flow's results: synthesis in the base variant, the layout in the ECO stage's second round
+# (-D layout=eco judges the first round, -D layout=base the routed layout before the ECO stage)
 flow = "build/flow/results/asap7/ulysses_mcr"
-layout = "eco"
+layout = "eco2"
 
 [files]
 synth = "$flow/base/1_2_yosys.v"

@@ -2,18 +2,18 @@
 
 Ulysses-MCR is the receive multicast and broadcast replication engine of one 200 Gb/s port of a 2x200GbE SmartNIC. It stores each frame from the L2 filter once in one of 16 staging slots, reads the frame's group bitmap, and makes one copy decision per cycle: each VF of the group with queue and ring credit gets a copy on the 512-bit egress stream, and each VF without credit gets a counted drop. It is one flat block in ASAP7 at 1.06 GHz (943 ps), with 12 SRAM macros, built twice on the chip.
 
-![Placed layout, standard cells coloured by unit, macros in grey](runs/placed.png)
+![Routed layout of r10 after its first ECO round, standard cells coloured by unit, macros in grey, clock tree in black](runs/routed.png)
 
-The design is **not signed off**. Its function is verified against the reference model. The planned clock tree (trunk from the south-west corner to the die centre, H-tree, one driver for each leaf) is built, and the first full pass (r9) ran from placement through detailed routing, fill and GDS to the whole sign-off run in both modes. What that run failed is listed in `signoff/pending` with its figures. The next run (r10) adds repair after global routing, sizable scan flops and grid vias within the M6 width rule; it met timing at global routing and was still in detailed routing, with one marker left, when this revision was written. An ECO stage on the routed database (`make eco`) is in the flow and has not yet run through on a routed layout.
+The design is **not signed off**. Its function is verified against the reference model. The planned clock tree (trunk from the south-west corner to the die centre, H-tree, one driver for each leaf) is built. Run r10 was routed, mended by the ECO stage and run through the whole sign-off: DRC, LVS, IR drop, routing, hold, power and the function checks pass, and four items fail, each listed in `signoff/pending` with its figure. Setup misses by 70.1 ps at the slow corner, four scan outputs lost their port buffers, one ingress register exceeds the port skew, and the clock insertion delay is over its target. The flow now has HB hold cells and a reworked clock tree (run r12, through global routing), and the ECO stage runs in two rounds.
 
 ## Targets and results
 
-Placement figures (run r2) come from commit cd359e2, the stock tree (r4) from commit 821f373, the planned tree (r8) from commit 78cea8a, routing and the whole sign-off run (r9) from commit 496ac86, and r10 from commit 27b8138. Bench, mutant and coverage figures come from `signoff run signoff/ulysses_mcr.toml --only lock,design,bench,coverage,mutants` on commit 903b87b, and the mutants again on commit 3402c08.
+Placement figures (run r2) come from commit cd359e2, the stock tree (r4) from commit 821f373, the planned tree (r8) from commit 78cea8a, the sign-off run on r9 from commit 496ac86, r10 to its global routing from commit 27b8138, r10 routed and its first ECO round (r10e1) with the whole sign-off run on it from commit 2e6d798, and r12 to global routing from commit e76d6c0. Bench, mutant and coverage figures come from `signoff run signoff/ulysses_mcr.toml --only lock,design,bench,coverage,mutants` on commit 903b87b, and the mutants again on commit 3402c08.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner (SS 0.63 V 100 C) | no violation at 943 ps | sign-off: -145.8 ps, 1,857 endpoints (routed r9, no repair after global routing); flow timing at global routing after repair: +2.7 ps, TNS 0 (r10) | r9, r10 |
-| Hold | no violation | sign-off: -19.7 ps at FF, 129 endpoints, scan inputs (r9); flow timing at global routing after repair: +14.4 ps at the fast corner, 4,731 hold buffers (r10) | r9, r10 |
+| Setup, slow corner (SS 0.63 V 100 C) | no violation at 943 ps | sign-off: -70.1 ps, 717 endpoints, TNS -9.456 ns, credit bank (r10e1); flow timing at global routing after repair: -11.6 ps (r12) | r10e1, r12 |
+| Hold | no violation | sign-off: +5.5 ps at the fast corner (r10e1) | r10e1 |
 | Copy decisions | 1.0 per cycle | 1.000 | bench, workload |
 | Staging write | 200 Gb/s | 334.2 Gb/s | bench, workload |
 | Staging read | 1.0 beat per cycle | 1.000 | bench, workload |
@@ -22,10 +22,10 @@ Placement figures (run r2) come from commit cd359e2, the stock tree (r4) from co
 | Starting utilization | 54% | 54.3% | r2 |
 | Outline | 2:1, east-west | 285.12 x 142.56 um core, 2.000 to 1 | r2 |
 | SLVT share | at most 28% of cells | 7.7% after placement | r2 |
-| Clock insertion delay and skew | at most 350 ps and 80 ps | planned tree: core_clk 447.6 ps and 89.3 ps skew at the slow corner, 318.6 ps and 63.4 ps at the fast one; axil_clk 405.7 ps and 37.1 ps at the slow corner (`make check-clock-latency`, placement parasitics) | r8 |
-| Static IR drop | at most 3% per rail | 1.04% on VDD, 1.13% on VSS (sign-off, routed r9, with the 20-row grid vias) | r9 |
-| Global routing | no overflow | 0 overflow, 874,188 um; M6 over the staging row 38% on average, 90% at the worst gcell | r10 |
-| Detailed routing | no marker | r9: routed, sign-off routing check passes; DRC deck fails M6.W.2 at 728 places in the grid's via landings, 232 slew misses at sign-off. r10: 1 marker after 52 passes, at the s_axis_tdata pins, not finished | r9, r10 |
+| Clock insertion delay and skew | at most 350 ps and 80 ps | routed r10e1, extracted: core_clk 408.4 ps and 114.5 ps skew at the slow corner, axil_clk 357.3 ps and 41.6 ps (`make check-clock-latency`); reworked tree, flow estimate after the tree: core_clk 308.6 ps and 50.7 ps, axil_clk 304.5 ps and 25.0 ps (tree trial t2) | r10e1, t2 |
+| Static IR drop | at most 3% per rail | 1.78% on VDD, 1.84% on VSS (sign-off, r10e1) | r10e1 |
+| Global routing | no overflow | 0 overflow, 832,891 um; M6 over the staging row 39% on average, 90% at the worst gcell | r12 |
+| Detailed routing | no marker | r10: 1 marker after 40 passes; r10e1: 0 markers; sign-off DRC deck clean over the rules it judges, LVS passes | r10, r10e1 |
 | Mutants | 26 of 30, 14 of 20 in control | 50 of 50 caught, 1 set aside by rule (scan mode) | bench |
 | Coverage | 90% of lines and branches | 99.9% of lines (801 of 802), 99.7% of branches (323 of 324) | bench |
 
@@ -39,10 +39,12 @@ The RTL is frozen at commit d927f60, the last change to `rtl/`: the layouts, the
 
 Open:
 
-- Every item in `signoff/pending`, each with its figure from the whole sign-off run on r9.
-- r10: the end of detailed routing, the ECO stage and the whole sign-off run on its result (`runs/05-repair-after-routing.rst`).
-- The hold buffers of the s_axis_tdata inputs crowd the west edge (1,620 BUFx2 in 12 by 25 um), where the router's last passes stall in r9 and r10.
-- The clock insertion delay of the specification (350 ps) at the slow corner: the tree's depth (two trunk repeaters, three H-tree buffers, a tap and a leaf driver) sets it.
+- Every item in `signoff/pending`, each with its figure from the whole sign-off run on r10e1 (`runs/06-eco-rounds-hold-cells-tree.rst`).
+- The second ECO round on r10, and r12's detailed routing, ECO and sign-off.
+- The flow's repair removed the port buffers of four scan outputs, and the flow does not yet keep them.
+- u_egress.raw_count[3] is reached from m_axis_tready through about 400 ps of logic with no register at the port, and it misses setup at every stage before the ECO.
+- The ECO round times the nets that its repairs create from estimates, which read 70 ps too hopeful in r10e1.
+- The reworked tree puts SLVT buffers in the trunk, the H-tree and the taps, where the plan names LVT, because LVT alone stalled at 355 to 360 ps.
 - The relinked chains are longer than the stock ones; a nearest-first order within each leaf was tried on the tree and not carried into a routed run (`runs/04-planned-clock-tree.rst`).
 - The ECO revision.
 - Mutants: the default draw is caught in full. Before this revision `--seed 2` left two survivors that no port shows (a lost priority of the pending flag's set over its clear in the drop counters, and the initialization write of row 0 during reset); that draw was not run again.
@@ -58,7 +60,7 @@ Tools the project needs: `signoff` (the sign-off command; only its SIGNOFF PASS 
 |---|---|
 | `signoff run signoff/ulysses_mcr.toml --only lock,design,bench,mutants` | the test command: the lock, the design description, the twelve bench runs and the mutants |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage, in `build/flow`; `make final` ends with the GDS |
-| `make eco` | the ECO stage on the routed database (`flow/scripts/eco.tcl`): slew, setup and hold repair on the extraction, the grid vias held to M6.W.2, incremental routing, fill, then the flow's final report and GDS in the variant `eco`; sign-off and the own checks read this result |
+| `make eco` | the ECO stage on the routed database (`flow/scripts/eco.tcl`), in two rounds: slew, setup and hold repair on the extraction, the grid vias held to M6.W.2, the nets of the router's last markers rerouted, incremental routing, fill, then the flow's final report and GDS, in the variants `eco` and `eco2`; the second round reads the first one's extraction, and sign-off and the own checks read its result |
 | `make ci-place` | the flow through placement, then `check-floorplan` and `check-flow` |
 | `make check-floorplan` | utilization, aspect, macro placement and orientation, keep-outs, pin sides, supply straps, routing layers, qualifier nets and scan chains on the placed design |
 | `make check-flow` | every mode's constraints on the placed design: names that match nothing, unconstrained endpoints, macro legality and supply connections |
