@@ -55,8 +55,8 @@ other 24:
   -9.456 ns. Hold passes (+5.5 ps at the fast corner).
 - electrical: the port_buffers item. scan_out[1], [6], [11] and [12] are
   driven straight by the last flop of their chain, which also feeds logic.
-  In r9 a buffer stood there, and repair in r10 removed it. Slew, capacitance
-  and fanout pass.
+  r10's placed database already has them so, while r9 had a buffer on
+  scan_out[1]; the cause was not traced. Slew, capacitance and fanout pass.
 - clocks: the port_skew item. One ingress register
   (u_ingress.buffer[1367]) is clocked 52.6 ps after the mean arrival, against
   at most 47.15 ps.
@@ -162,8 +162,12 @@ Left open
   port skew of one ingress register, as listed above.
 - The ECO round times the nets that it creates from estimates, which were
   70 ps too hopeful in r10e1.
-- The flow's repair removed the port buffers of four scan outputs; the flow
-  does not yet keep them.
+- Four scan outputs have no port buffer, from placement on; the flow does
+  not yet buffer them.
+- ``make check-cells`` fails the outline: the die is 1.960 to 1 (the core
+  2.000), outside the check's 2% of 2:1. SLVT share (8.45%) and starting
+  utilization (54.08%) pass. ``make check-scan`` passes on r10e1's netlist
+  once the ICGx2 to ICGx5 leaf gates have models.
 - u_egress.raw_count[3] is reached from m_axis_tready through about 400 ps
   of logic without a register at the port. It misses at every stage before
   the ECO.

@@ -20,8 +20,8 @@ Placement figures (run r2) come from commit cd359e2, the stock tree (r4) from co
 | Latency, group index to first descriptor | at most 7 cycles | 5 cycles | specification, Latency; bench compares the copy stream with the model cycle for cycle |
 | Cells | about 48,000 | 57,250 at NUM_VF 96 (77,241 at the first synthesis, NUM_VF 128) | r2 |
 | Starting utilization | 54% | 54.3% | r2 |
-| Outline | 2:1, east-west | 285.12 x 142.56 um core, 2.000 to 1 | r2 |
-| SLVT share | at most 28% of cells | 7.7% after placement | r2 |
+| Outline | 2:1, east-west | core 285.12 x 142.56 um, 2.000 to 1; die 287.82 x 146.88 um, 1.960 to 1, which `make check-cells` fails at its 2% tolerance | r2, r10e1 |
+| SLVT share | at most 28% of cells | 8.45% (r10e1, `make check-cells`) | r10e1 |
 | Clock insertion delay and skew | at most 350 ps and 80 ps | routed r10e1, extracted: core_clk 408.4 ps and 114.5 ps skew at the slow corner, axil_clk 357.3 ps and 41.6 ps (`make check-clock-latency`); reworked tree, flow estimate after the tree: core_clk 308.6 ps and 50.7 ps, axil_clk 304.5 ps and 25.0 ps (tree trial t2) | r10e1, t2 |
 | Static IR drop | at most 3% per rail | 1.78% on VDD, 1.84% on VSS (sign-off, r10e1) | r10e1 |
 | Global routing | no overflow | 0 overflow, 832,891 um; M6 over the staging row 39% on average, 90% at the worst gcell | r12 |
@@ -41,7 +41,7 @@ Open:
 
 - Every item in `signoff/pending`, each with its figure from the whole sign-off run on r10e1 (`runs/06-eco-rounds-hold-cells-tree.rst`).
 - The second ECO round on r10, and r12's detailed routing, ECO and sign-off.
-- The flow's repair removed the port buffers of four scan outputs, and the flow does not yet keep them.
+- Four scan outputs have no port buffer: the last flop of each of these chains drives the port and logic, already in the placed database, and the flow does not yet buffer them.
 - u_egress.raw_count[3] is reached from m_axis_tready through about 400 ps of logic with no register at the port, and it misses setup at every stage before the ECO.
 - The ECO round times the nets that its repairs create from estimates, which read 70 ps too hopeful in r10e1.
 - The reworked tree puts SLVT buffers in the trunk, the H-tree and the taps, where the plan names LVT, because LVT alone stalled at 355 to 360 ps.
