@@ -82,7 +82,8 @@ Findings
      - ``make check-clock-latency`` after the tree; the stock builder
        missed (run r4); the planned trunk and H-tree are built (runs r7 to
        r10) and still miss the insertion delay at the slow corner (figures in
-       the README)
+       the README); the reworked tree with SLVT upper buffers reads 309 ps on
+       the flow's estimate (tree trial t2) and is not yet routed
    * - R8
      - Over the macro row only M6 runs east-west, and stock straps leave too few
        tracks for the crossing.

@@ -476,12 +476,23 @@ it there. Register access to the group table runs through the north band.
 Clocking
 --------
 
-Both clocks enter at the south-west corner. A trunk on wide M7 and M6 with a
-repeater every 150 to 200 um runs to the die centre, where an H-tree starts. No
-route from the port to a sink is longer than about 405 um. The axil_clk tree
-follows the same trunk so that the two clocks stay edge-aligned at their
-registers. Each leaf has at most one clock gate. The macro clock pins hang on
-the register tree.
+Both clocks enter at the south-west corner. A trunk on M7 and M6, routed with
+double spacing and repeated at least every 150 um, runs up the west side and
+along the middle to the die centre, where an H-tree of six halvings starts. No
+route from the port to a sink is longer than about 405 um. The H-tree is
+buffered at its first three halvings and at the sixth, so that each of the
+lowest buffers drives the taps of two boxes of 35.6 x 17.8 um. A tap drives at
+most 8 leaf drivers and 30 fF, and a leaf driver (a buffer, or a copy of the
+bank's clock gate) at most 16 registers, so each leaf has at most one clock
+gate. The macro clock pins hang on taps of their own, one stage ahead of the
+registers that feed them, because every SRAM input needs about 50 ps of hold.
+The axil_clk tree follows the same trunk so that the two clocks stay
+edge-aligned at their registers.
+
+The trunk, H-tree and tap buffers are SLVT. With LVT the eight stages from the
+port to a register took 355 ps at the slow corner on the flow's estimate, over
+the 350 ps budget, against 309 ps with SLVT. The leaf drivers, the clock gates
+and the flops are LVT.
 
 Test
 ----
