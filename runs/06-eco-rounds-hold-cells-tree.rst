@@ -55,8 +55,11 @@ other 24:
   -9.456 ns. Hold passes (+5.5 ps at the fast corner).
 - electrical: the port_buffers item. scan_out[1], [6], [11] and [12] are
   driven straight by the last flop of their chain, which also feeds logic.
-  r10's placed database already has them so, while r9 had a buffer on
-  scan_out[1]; the cause was not traced. Slew, capacitance and fanout pass.
+  r10's placed database already has them so. The scan stitch joins a
+  scan_out port straight to its chain's last QN net wherever no port buffer
+  drives the port (a tie held it low until then), and only where slew repair
+  later put a buffer in between is the port apart from the logic. Slew,
+  capacitance and fanout pass.
 - clocks: the port_skew item. One ingress register
   (u_ingress.buffer[1367]) is clocked 52.6 ps after the mean arrival, against
   at most 47.15 ps.
@@ -82,7 +85,38 @@ first round changed were stale. A second attempt with a fresh global_route
 stopped the same way. The stage now estimates the nets that repair changes
 from placement and keeps the extraction for all others.
 
-The second round was running when this record was written.
+With that change the second round ran through (commit a542cbd):
+
+======================================  ==========  ===========  ==========  =====
+Step (flow timing, extraction)          Setup WNS   Setup TNS    Hold WNS    Slew
+======================================  ==========  ===========  ==========  =====
+before (equals r10e1's extraction)      -70.1 ps    -9,450.4 ps  +5.5 ps     0
+setup repair (13 resized, 18 swapped)   +1.0 ps     0            +5.5 ps     0
+extraction of the routed result         -59.0 ps    -6,108.0 ps
+======================================  ==========  ===========  ==========  =====
+
+Routing took 26 minutes on 12 threads, with markers of 1,091, 115, 73, 11, 11
+and 0 after each pass. The round's own timing was again far too hopeful: a
+resized cell's nets lose their extraction and are estimated from placement,
+and the credit bank's long nets come out much shorter that way than routed.
+The worst path on the extraction still runs through wire23643 (17 loads) and
+place10693 (23 loads) into u_credit_bank.ring_credit[0][275]. A round on this
+design gains about 11 ps and takes about 45 minutes, so rounds alone will not
+close the 59 ps.
+
+The whole sign-off run on r10e2 (``signoff run signoff/ulysses_mcr.toml -j 11
+--record``, on commit 77f6f1a, figures in
+``runs/signoff.csv``) ended SIGNOFF OPEN: 25 checks pass, and the three that
+fail are all on the pending list:
+
+- slack: setup -59.0 ps at the slow corner, 513 of 27,332 endpoints, TNS
+  -6.111 ns; hold +5.5 ps at the fast corner.
+- electrical: the same four scan_out ports without a buffer.
+- clocks: the same ingress register, 52.0 ps after the mean against 47.15 ps.
+
+DRC (0 markers over the 258 rules it judges, on 87 of the die's 435 windows),
+LVS, IR drop (1.78% on VDD, 1.84% on VSS), routing, power, gate-level
+simulation, equivalence and the function checks pass.
 
 HB hold cells and pin spacing (r11)
 -----------------------------------
@@ -158,12 +192,13 @@ taken out. r12 has not been routed yet.
 Left open
 ---------
 
-- Sign-off of the ECO result: setup, the four scan_out port buffers and the
-  port skew of one ingress register, as listed above.
-- The ECO round times the nets that it creates from estimates, which were
-  70 ps too hopeful in r10e1.
-- Four scan outputs have no port buffer, from placement on; the flow does
-  not yet buffer them.
+- Sign-off of the ECO result: setup (-59.0 ps after the second round), the
+  four scan_out port buffers and the port skew of one ingress register.
+- An ECO round times the nets that it creates or resizes from estimates,
+  which were 70 ps (r10e1) and 60 ps (r10e2) too hopeful against the
+  extraction.
+- Four scan outputs have no port buffer, from placement on: the scan stitch
+  should put a buffer between the last QN and a port that a tie drove.
 - ``make check-cells`` fails the outline: the die is 1.960 to 1 (the core
   2.000), outside the check's 2% of 2:1. SLVT share (8.45%) and starting
   utilization (54.08%) pass. ``make check-scan`` passes on r10e1's netlist

@@ -26,6 +26,8 @@ r10    repair after global route, 8-row     global rt.  +2.7       0          +1
 r10    detailed routing of r10, 40 passes   route       -39.2      -2,905     +2.9       0         1       23,415
 r10e1  first ECO round on r10               ECO         -70.1      -9,450     +5.5       0         0       23,424
 r10s   whole sign-off run on r10e1          sign-off    -70.1      -9,456     +5.5       0         0
+r10e2  second ECO round on r10e1           ECO         -59.0      -6,108     +5.5       0         0       23,424
+r10t   whole sign-off run on r10e2          sign-off    -59.0      -6,111     +5.5       0         0
 r11    HB hold cells, pins 4 tracks apart   global rt.  -38.8      -38.8      +15.0      0                 23,159
 r12    HB hold cells, reworked clock tree   global rt.  -11.6      -11.6      +15.0      0                 23,158
 =====  ===================================  ==========  =========  =========  =========  ========  ======  ==========
@@ -40,9 +42,10 @@ of r6 is the router's markers after its first pass, that of r7 and r8 after
 their tenth and that of r9 after its 43rd; none was the last. r9s is the
 sign-off run (slack from sign-off's timing, slow and fast corner; DRC count
 from the sign-off deck). r10's slack is that of the flow's final report on its
-extraction, and its DRC count the router's after its last pass (40). r10e1's
-slack comes from the flow's final report on the round's extraction, its DRC
-count from the round's router; r10s is sign-off's, with the DRC count of its
-deck over the rules that it judges. r11 and r12 give the flow's slack after
-the repair at global routing, on global-route parasitics. From r7 on, the slack is the flow's after its
-repair at the tree stage, since global routing runs no repair.
+extraction, and its DRC count the router's after its last pass (40). The ECO
+rounds' slack (r10e1, r10e2) comes from the flow's final report on each
+round's extraction, their DRC count from the round's router. r10s and r10t
+are sign-off runs, with the DRC count of the deck over the rules that it
+judges. r11 and r12 give the flow's slack after the repair at global routing,
+on global-route parasitics. For r7 to r9 the slack is the flow's after its
+repair at the tree stage, since their global routing ran no repair.

@@ -2,18 +2,18 @@
 
 Ulysses-MCR is the receive multicast and broadcast replication engine of one 200 Gb/s port of a 2x200GbE SmartNIC. It stores each frame from the L2 filter once in one of 16 staging slots, reads the frame's group bitmap, and makes one copy decision per cycle: each VF of the group with queue and ring credit gets a copy on the 512-bit egress stream, and each VF without credit gets a counted drop. It is one flat block in ASAP7 at 1.06 GHz (943 ps), with 12 SRAM macros, built twice on the chip.
 
-![Routed layout of r10 after its first ECO round, standard cells coloured by unit, macros in grey, clock tree in black](runs/routed.png)
+![Routed layout of r10 after its second ECO round, standard cells coloured by unit, macros in grey, clock tree in black](runs/routed.png)
 
-The design is **not signed off**. Its function is verified against the reference model. The planned clock tree (trunk from the south-west corner to the die centre, H-tree, one driver for each leaf) is built. Run r10 was routed, mended by the ECO stage and run through the whole sign-off: DRC, LVS, IR drop, routing, hold, power and the function checks pass, and four items fail, each listed in `signoff/pending` with its figure. Setup misses by 70.1 ps at the slow corner, four scan outputs lost their port buffers, one ingress register exceeds the port skew, and the clock insertion delay is over its target. The flow now has HB hold cells and a reworked clock tree (run r12, through global routing), and the ECO stage runs in two rounds.
+The design is **not signed off**. Its function is verified against the reference model. The planned clock tree (trunk from the south-west corner to the die centre, H-tree, one driver for each leaf) is built. Run r10 was routed, mended by two rounds of the ECO stage and run through the whole sign-off, which ends SIGNOFF OPEN: DRC, LVS, IR drop, routing, hold, power and the function checks pass, and what fails is listed in `signoff/pending` with its figure. Setup misses by 59.0 ps at the slow corner, four scan outputs have no port buffer, one ingress register exceeds the port skew, and the project's own checks fail the clock insertion delay and the die's aspect. The flow now has HB hold cells and a reworked clock tree (run r12, through global routing).
 
 ## Targets and results
 
-Placement figures (run r2) come from commit cd359e2, the stock tree (r4) from commit 821f373, the planned tree (r8) from commit 78cea8a, the sign-off run on r9 from commit 496ac86, r10 to its global routing from commit 27b8138, r10 routed and its first ECO round (r10e1) with the whole sign-off run on it from commit 2e6d798, and r12 to global routing from commit e76d6c0. Bench, mutant and coverage figures come from `signoff run signoff/ulysses_mcr.toml --only lock,design,bench,coverage,mutants` on commit 903b87b, and the mutants again on commit 3402c08.
+Placement figures (run r2) come from commit cd359e2, the stock tree (r4) from commit 821f373, the planned tree (r8) from commit 78cea8a, the sign-off run on r9 from commit 496ac86, r10 to its global routing from commit 27b8138, r10 routed and its first ECO round (r10e1) with the whole sign-off run on it from commit 2e6d798, the second ECO round (r10e2) with the whole sign-off run on it from commit a542cbd, and r12 to global routing from commit e76d6c0. Sign-off's figures of the last run are in `runs/signoff.csv`, which `signoff run --record` writes. Bench, mutant and coverage figures come from `signoff run signoff/ulysses_mcr.toml --only lock,design,bench,coverage,mutants` on commit 903b87b, and the mutants again on commit 3402c08.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner (SS 0.63 V 100 C) | no violation at 943 ps | sign-off: -70.1 ps, 717 endpoints, TNS -9.456 ns, credit bank (r10e1); flow timing at global routing after repair: -11.6 ps (r12) | r10e1, r12 |
-| Hold | no violation | sign-off: +5.5 ps at the fast corner (r10e1) | r10e1 |
+| Setup, slow corner (SS 0.63 V 100 C) | no violation at 943 ps | sign-off: -59.0 ps, 513 endpoints, TNS -6.111 ns, credit bank (r10e2; -70.1 ps after r10e1); flow timing at global routing after repair: -11.6 ps (r12) | r10e2, r12 |
+| Hold | no violation | sign-off: +5.5 ps at the fast corner (r10e2) | r10e2 |
 | Copy decisions | 1.0 per cycle | 1.000 | bench, workload |
 | Staging write | 200 Gb/s | 334.2 Gb/s | bench, workload |
 | Staging read | 1.0 beat per cycle | 1.000 | bench, workload |
@@ -23,9 +23,9 @@ Placement figures (run r2) come from commit cd359e2, the stock tree (r4) from co
 | Outline | 2:1, east-west | core 285.12 x 142.56 um, 2.000 to 1; die 287.82 x 146.88 um, 1.960 to 1, which `make check-cells` fails at its 2% tolerance | r2, r10e1 |
 | SLVT share | at most 28% of cells | 8.45% (r10e1, `make check-cells`) | r10e1 |
 | Clock insertion delay and skew | at most 350 ps and 80 ps | routed r10e1, extracted: core_clk 408.4 ps and 114.5 ps skew at the slow corner, axil_clk 357.3 ps and 41.6 ps (`make check-clock-latency`); reworked tree, flow estimate after the tree: core_clk 308.6 ps and 50.7 ps, axil_clk 304.5 ps and 25.0 ps (tree trial t2) | r10e1, t2 |
-| Static IR drop | at most 3% per rail | 1.78% on VDD, 1.84% on VSS (sign-off, r10e1) | r10e1 |
+| Static IR drop | at most 3% per rail | 1.78% on VDD, 1.84% on VSS (sign-off, r10e2) | r10e2 |
 | Global routing | no overflow | 0 overflow, 832,891 um; M6 over the staging row 39% on average, 90% at the worst gcell | r12 |
-| Detailed routing | no marker | r10: 1 marker after 40 passes; r10e1: 0 markers; sign-off DRC deck clean over the rules it judges, LVS passes | r10, r10e1 |
+| Detailed routing | no marker | r10: 1 marker after 40 passes; r10e1 and r10e2: 0 markers; sign-off DRC deck clean over the 258 rules it judges, LVS passes | r10, r10e2 |
 | Mutants | 26 of 30, 14 of 20 in control | 50 of 50 caught, 1 set aside by rule (scan mode) | bench |
 | Coverage | 90% of lines and branches | 99.9% of lines (801 of 802), 99.7% of branches (323 of 324) | bench |
 
@@ -39,11 +39,11 @@ The RTL is frozen at commit d927f60, the last change to `rtl/`: the layouts, the
 
 Open:
 
-- Every item in `signoff/pending`, each with its figure from the whole sign-off run on r10e1 (`runs/06-eco-rounds-hold-cells-tree.rst`).
-- The second ECO round on r10, and r12's detailed routing, ECO and sign-off.
-- Four scan outputs have no port buffer: the last flop of each of these chains drives the port and logic, already in the placed database, and the flow does not yet buffer them.
+- Every item in `signoff/pending`, each with its figure from the whole sign-off run on r10e2 or the project's own checks (`runs/06-eco-rounds-hold-cells-tree.rst`).
+- r12's detailed routing, ECO and sign-off.
+- Four scan outputs have no port buffer: the scan stitch joins a scan_out port straight to its chain's last QN net, which also feeds logic, wherever a tie drove the port, and it should put a buffer there.
 - u_egress.raw_count[3] is reached from m_axis_tready through about 400 ps of logic with no register at the port, and it misses setup at every stage before the ECO.
-- The ECO round times the nets that its repairs create from estimates, which read 70 ps too hopeful in r10e1.
+- An ECO round times the nets that its repairs create or resize from estimates, which read 70 ps (r10e1) and 60 ps (r10e2) too hopeful against the extraction.
 - The reworked tree puts SLVT buffers in the trunk, the H-tree and the taps, where the plan names LVT, because LVT alone stalled at 355 to 360 ps.
 - The relinked chains are longer than the stock ones; a nearest-first order within each leaf was tried on the tree and not carried into a routed run (`runs/04-planned-clock-tree.rst`).
 - The ECO revision.
