@@ -118,6 +118,11 @@ DRC (0 markers over the 258 rules it judges, on 87 of the die's 435 windows),
 LVS, IR drop (1.78% on VDD, 1.84% on VSS), routing, power, gate-level
 simulation, equivalence and the function checks pass.
 
+``make signoff-own`` on r10e2 passed the scan shift through all 16 chains, the
+four-state reset simulation and the clock slew. It failed the clock insertion
+delay (core_clk 409.0 ps and 114.9 ps of skew at the slow corner, axil_clk
+358.1 ps, on the flow's extraction) and the die's aspect (1.960).
+
 HB hold cells and pin spacing (r11)
 -----------------------------------
 

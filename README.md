@@ -20,9 +20,9 @@ Placement figures (run r2) come from commit cd359e2, the stock tree (r4) from co
 | Latency, group index to first descriptor | at most 7 cycles | 5 cycles | specification, Latency; bench compares the copy stream with the model cycle for cycle |
 | Cells | about 48,000 | 57,250 at NUM_VF 96 (77,241 at the first synthesis, NUM_VF 128) | r2 |
 | Starting utilization | 54% | 54.3% | r2 |
-| Outline | 2:1, east-west | core 285.12 x 142.56 um, 2.000 to 1; die 287.82 x 146.88 um, 1.960 to 1, which `make check-cells` fails at its 2% tolerance | r2, r10e1 |
-| SLVT share | at most 28% of cells | 8.45% (r10e1, `make check-cells`) | r10e1 |
-| Clock insertion delay and skew | at most 350 ps and 80 ps | routed r10e1, extracted: core_clk 408.4 ps and 114.5 ps skew at the slow corner, axil_clk 357.3 ps and 41.6 ps (`make check-clock-latency`); reworked tree, flow estimate after the tree: core_clk 308.6 ps and 50.7 ps, axil_clk 304.5 ps and 25.0 ps (tree trial t2) | r10e1, t2 |
+| Outline | 2:1, east-west | core 285.12 x 142.56 um, 2.000 to 1; die 287.82 x 146.88 um, 1.960 to 1, which `make check-cells` fails at its 2% tolerance | r2, r10e2 |
+| SLVT share | at most 28% of cells | 8.46% (r10e2, `make check-cells`) | r10e2 |
+| Clock insertion delay and skew | at most 350 ps and 80 ps | routed r10e2, extracted: core_clk 409.0 ps and 114.9 ps skew at the slow corner, axil_clk 358.1 ps and 41.3 ps (`make check-clock-latency`); reworked tree, flow estimate after the tree: core_clk 308.6 ps and 50.7 ps, axil_clk 304.5 ps and 25.0 ps (tree trial t2) | r10e2, t2 |
 | Static IR drop | at most 3% per rail | 1.78% on VDD, 1.84% on VSS (sign-off, r10e2) | r10e2 |
 | Global routing | no overflow | 0 overflow, 832,891 um; M6 over the staging row 39% on average, 90% at the worst gcell | r12 |
 | Detailed routing | no marker | r10: 1 marker after 40 passes; r10e1 and r10e2: 0 markers; sign-off DRC deck clean over the 258 rules it judges, LVS passes | r10, r10e2 |
