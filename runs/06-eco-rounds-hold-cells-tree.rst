@@ -128,17 +128,17 @@ HB hold cells and pin spacing (r11)
 
 The platform bars every ``*xp*`` cell, the HB delay cells among them, so hold
 repair used BUFx2 only: r10 holds 6,287 of them after the tree, 4,063 within
-20 um of the west edge. Two trials ran from synthesis, through the tree, with
-the HB cells freed for hold repair (``unset_dont_use`` in the tree stage's
+20 um of the west edge. Two trials ran through the tree with the HB cells
+freed for hold repair (``unset_dont_use`` in the tree stage's
 repair hook, and in the ECO stage):
 
-=====================================  ===========  =========  ==========  =========
+=====================================  ===========  ==========  ==========  =========
 Trial (after the tree)                 hold cells   west 20 um  setup WNS   hold WNS
-=====================================  ===========  =========  ==========  =========
-r10, BUFx2 only                        6,287        4,063      -13.2 ps    +14.2 ps
-r11a, HB freed                         2,491 HB4    1,257      -9.8 ps     +14.1 ps
-r11, HB freed, pins 4 tracks apart     2,518 HB4    1,269      -36.3 ps    +7.6 ps
-=====================================  ===========  =========  ==========  =========
+=====================================  ===========  ==========  ==========  =========
+r10, BUFx2 only                        6,287        4,063       -13.2 ps    +14.2 ps
+r11a, HB freed                         2,491 HB4    1,257       -9.8 ps     +14.1 ps
+r11, HB freed, pins 4 tracks apart     2,518 HB4    1,269       -36.3 ps    +7.6 ps
+=====================================  ===========  ==========  ==========  =========
 
 The hold cells are counted in the database. The flow's log reports fewer
 (4,581 for r10, 887 for r11a), and that difference was not traced. The
@@ -165,23 +165,23 @@ gives the SRAM clock pins taps of their own, uses BUFx12f for ungated leaves,
 and SLVT buffers for the trunk, the H-tree and the taps (about 230 cells).
 Each trial ran the tree stage only, on r10's placement, 2 threads:
 
-======================================  ============  ============  ==========  ==========
-Figure (slow corner unless noted)       r10 tree      t1 (LVT)      t2          r12
-======================================  ============  ============  ==========  ==========
+======================================  ============  ============  ===========  ==========
+Figure (slow corner unless noted)       r10 tree      t1 (LVT)      t2           r12
+======================================  ============  ============  ===========  ==========
 core_clk insertion, flow estimate       387.4 ps      354.5 ps      308.6 ps
 core_clk skew, flow estimate            84.3 ps       56.1 ps       50.7 ps
 axil_clk insertion and skew             359.0, 34.0   341.9, 20.9   304.5, 25.0
 own check, core_clk (no extraction)     565.4, 92.6   496.8, 70.4   439.4, 66.7
-setup WNS after the tree                -13.2 ps      -15.7 ps      -9.0 ps     -9.0 ps
-hold WNS after the tree (fast)          +14.2 ps      +14.9 ps      +14.8 ps    +10.9 ps
-hold cells (database)                   6,287 BUFx2                             2,316 HB4
-======================================  ============  ============  ==========  ==========
+setup WNS after the tree                -13.2 ps      -15.7 ps      -9.0 ps      -9.0 ps
+hold WNS after the tree (fast)          +14.2 ps      +14.9 ps      +14.8 ps     +10.9 ps
+hold cells (database)                   6,287 BUFx2                               2,316 HB4
+======================================  ============  ============  ===========  ==========
 
 The own check (``make check-clock-latency``) without an extraction estimates
 every clock wire at the platform's default resistance, about four times
 that of M6 and M7, so it reads high until sign-off's extraction is given. With
 LVT alone every variant stalled at 355 to 360 ps, so the tree's upper part
-went to SLVT. The plan names LVT for the clock buffers; the SLVT share rises
+went to SLVT, as the plan's section Clocking now states. The SLVT share rises
 by about 0.5 points.
 
 r12 combines the reworked tree with the HB cells (commit e76d6c0), built from
@@ -205,9 +205,9 @@ Left open
 - Four scan outputs have no port buffer, from placement on: the scan stitch
   should put a buffer between the last QN and a port that a tie drove.
 - ``make check-cells`` fails the outline: the die is 1.960 to 1 (the core
-  2.000), outside the check's 2% of 2:1. SLVT share (8.45%) and starting
-  utilization (54.08%) pass. ``make check-scan`` passes on r10e1's netlist
-  once the ICGx2 to ICGx5 leaf gates have models.
+  2.000), outside the check's 2% of 2:1. SLVT share (8.46%) and starting
+  utilization (54.08%) pass. ``make check-scan`` passes on the ECO rounds'
+  netlists once the ICGx2 to ICGx5 leaf gates have models.
 - u_egress.raw_count[3] is reached from m_axis_tready through about 400 ps
   of logic without a register at the port. It misses at every stage before
   the ECO.

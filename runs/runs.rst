@@ -26,7 +26,7 @@ r10    repair after global route, 8-row     global rt.  +2.7       0          +1
 r10    detailed routing of r10, 40 passes   route       -39.2      -2,905     +2.9       0         1       23,415
 r10e1  first ECO round on r10               ECO         -70.1      -9,450     +5.5       0         0       23,424
 r10s   whole sign-off run on r10e1          sign-off    -70.1      -9,456     +5.5       0         0
-r10e2  second ECO round on r10e1           ECO         -59.0      -6,108     +5.5       0         0       23,424
+r10e2  second ECO round on r10e1            ECO         -59.0      -6,108     +5.5       0         0       23,424
 r10t   whole sign-off run on r10e2          sign-off    -59.0      -6,111     +5.5       0         0
 r11    HB hold cells, pins 4 tracks apart   global rt.  -38.8      -38.8      +15.0      0                 23,159
 r12    HB hold cells, reworked clock tree   global rt.  -11.6      -11.6      +15.0      0                 23,158
