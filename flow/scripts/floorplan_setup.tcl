@@ -65,9 +65,11 @@ foreach count [list [expr {$groups - 1}] $groups [expr {$groups + 1}] [expr {$gr
   }
 }
 
-# Leave a margin between die and core for the pins
-set margin_x [expr {$site_width * 25}]
+# Leave a margin between die and core for the pins, twice as wide on the east and west sides as on the
+# north and south, so that the die is 2:1 like the core (run r10's margins of 1.35 and 2.16 um gave a die
+# of 1.960 to 1). The east-west margin is a whole number of sites.
 set margin_y $row_group
+set margin_x [expr {$site_width * round(2.0 * $margin_y / $site_width)}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]

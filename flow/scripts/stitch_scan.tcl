@@ -81,6 +81,35 @@ proc port_feed {bterm} {
   return NULL
 }
 
+# The buffer that port buffering gave the other outputs, for the scan outputs, which a tie drives
+set port_buffer_master NULL
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set feed [port_feed $bterm]
+  if {$feed ne "NULL" && [$feed isInputSignal]} {
+    set port_buffer_master [[$feed getInst] getMaster]
+    break
+  }
+}
+if {$port_buffer_master eq "NULL"} {
+  utl::error FLW 922 "stitch_scan: no output port has a buffer to copy"
+}
+
+# Put a cell at its port's place, pulled into the core; detailed placement legalises it
+proc place_beside_port {inst bterm} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [$bterm getBBox]
+  set master [$inst getMaster]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 # Link scan_in, the flops' QN to the next SI, and the last QN to scan_out
 dict for {index chain} $chains {
   lassign $chain clock members
@@ -91,9 +120,7 @@ dict for {index chain} $chains {
   }
   set out_port [$block findBTerm "scan_out\[$index\]"]
   set feed [port_feed $out_port]
-  if {$feed eq "NULL"} {
-    $out_port connect $previous
-  } elseif {[$feed isInputSignal]} {
+  if {$feed ne "NULL" && [$feed isInputSignal]} {
     set tie_net [$feed getNet]
     $feed connect $previous
     foreach iterm [$tie_net getITerms] {
@@ -103,14 +130,24 @@ dict for {index chain} $chains {
       }
     }
   } else {
-    set tie [$feed getInst]
-    set tie_net [$feed getNet]
-    $out_port disconnect
-    $out_port connect $previous
-    if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
-      odb::dbInst_destroy $tie
-      odb::dbNet_destroy $tie_net
+    # A tie held the port low (or nothing drove it), and port buffering passes over a port that a constant
+    # drives: the last flop reaches the port through a buffer of its own beside the port, like every other
+    # output. The tie goes once it drives nothing else.
+    set tie_net [$out_port getNet]
+    if {$tie_net ne "NULL"} {
+      $out_port disconnect
+      if {$feed ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+        odb::dbInst_destroy [$feed getInst]
+        odb::dbNet_destroy $tie_net
+      }
     }
+    set port_net [odb::dbNet_create $block "scan_out_buffered_$index"]
+    $out_port connect $port_net
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    place_beside_port $buffer $out_port
+    puts "stitch_scan: scan_out\[$index\] gets [$buffer getName]"
   }
   puts [format "stitch_scan: chain %2d  %-8s %5d flops" $index $clock [llength $members]]
 }
