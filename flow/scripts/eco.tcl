@@ -18,6 +18,10 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The nets that the round creates or changes are timed on the placement estimate, scaled to the extraction
+# (wire_rc.tcl): the unscaled estimate made r10's two rounds read about 60 ps better than their extractions.
+source $::env(MCR_FLOW_DIR)/scripts/wire_rc.tcl
+mcr_placement_rc
 set_wire_rc -clock -layer M7
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
 set_dont_use $::env(DONT_USE_CELLS)

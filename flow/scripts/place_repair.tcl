@@ -2,6 +2,9 @@
 
 # Read the constraints again, with their scan enable exceptions
 read_sdc $::env(MCR_SDC)
+# Wire estimates scaled to the extraction (wire_rc.tcl)
+source $::env(MCR_FLOW_DIR)/scripts/wire_rc.tcl
+mcr_placement_rc
 estimate_parasitics -placement
 
 repair_timing_helper -setup

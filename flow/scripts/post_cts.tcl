@@ -3,6 +3,9 @@
 # Read the constraints again, so that the port budgets count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(MCR_SDC)
+# Wire estimates scaled to the extraction (wire_rc.tcl)
+source $::env(MCR_FLOW_DIR)/scripts/wire_rc.tcl
+mcr_placement_rc
 estimate_parasitics -placement
 
 # Report the tree before repair

@@ -22,6 +22,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# The global-route estimate, scaled to the extraction (wire_rc.tcl)
+source $::env(MCR_FLOW_DIR)/scripts/wire_rc.tcl
+mcr_global_route_rc
+
 # Repair after global routing aims 25 ps past zero: run r9 lost 30 ps of setup from global to detailed routing
 # (-116.1 ps to -145.8 ps at the slow corner). The placement and tree stages keep a margin of zero.
 set ::env(SETUP_SLACK_MARGIN) 25
