@@ -216,8 +216,38 @@ if {[env_var_exists_and_non_empty dbProcessNode]} { lappend route_args -db_proce
 if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
 if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
 # MCR_ECO_SKIP_ROUTE=1 leaves the changed nets unrouted, for a short trial of the steps after routing only
+# The router can stop with DRT-1231 on a pin that has no access point, on a net that the round did not touch
+# (r12's first round, at u_ingress.in_data[45]$_DFF_P_/SE, 7 minutes in). The net of each such pin loses its
+# wires too and routing starts again, at most eight times.
 if {![info exists ::env(MCR_ECO_SKIP_ROUTE)] || !$::env(MCR_ECO_SKIP_ROUTE)} {
-  detailed_route {*}$route_args
+  set attempt 1
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt >= 8} {
+      error "eco: detailed routing stopped on attempt $attempt: $message"
+    }
+    foreach {- pin} $pins {
+      # The database keeps the escapes of the router's names
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: DRT-1231 names $pin, whose cell is not in the database"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        error "eco: DRT-1231 names $pin, whose net has no wires to take off"
+      }
+      odb::dbWire_destroy [$net getWire]
+      puts "eco: routing attempt $attempt stopped at $pin; [$net getName] loses its wires"
+    }
+    incr attempt
+  }
 } else {
   puts "eco: detailed routing left out (MCR_ECO_SKIP_ROUTE), the result is not routed"
 }
