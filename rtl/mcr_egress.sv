@@ -166,7 +166,11 @@ module mcr_egress (
   logic        produce;
   logic        edit_last;
   logic [1:0]  pop_count;
-  logic [1:0]  raw_pop;
+  logic [2:0]  raw_rp_popped;
+  logic [3:0]  fifo_count_kept;
+  logic [3:0]  fifo_count_popped;
+  logic [3:0]  raw_count_kept;
+  logic [3:0]  raw_count_popped;
   logic [5:0]  keep_count_m1;
   logic [63:0] edit_keep;
   logic [511:0] edit_data;
@@ -488,8 +492,6 @@ module mcr_egress (
     end
   end
 
-  assign raw_pop = produce ? pop_count : 2'd0;
-
   // Shift the bytes by the tag
   always_comb begin
     for (int p = 0; p < 64; p++) begin
@@ -563,6 +565,15 @@ module mcr_egress (
   end
 
   // Move the FIFO pointers and counts
+  // m_axis_tready reaches produce late in the cycle (the port's input budget takes 450 ps of the 943 ps
+  // period), so each pointer and count forms its next value with and without the pop ahead of produce,
+  // which then picks one.
+  assign raw_rp_popped = raw_rp + 3'(pop_count);
+  assign fifo_count_kept = fifo_count + 4'(valid_d2);
+  assign fifo_count_popped = fifo_count + 4'(valid_d2) - 4'(pop_count);
+  assign raw_count_kept = raw_count + 4'(request);
+  assign raw_count_popped = raw_count + 4'(request) - 4'(pop_count);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       raw_wp <= 3'd0;
@@ -575,15 +586,15 @@ module mcr_egress (
       if (valid_d2) begin
         raw_wp <= raw_wp + 3'd1;
       end
-      raw_rp <= raw_rp + 3'(raw_pop);
+      raw_rp <= produce ? raw_rp_popped : raw_rp;
       if (request && seq_beat == 5'd0) begin
         info_wp <= info_wp + 3'd1;
       end
       if (produce && edit_last) begin
         info_rp <= info_rp + 3'd1;
       end
-      fifo_count <= fifo_count + 4'(valid_d2) - 4'(raw_pop);
-      raw_count <= raw_count + 4'(request) - 4'(raw_pop);
+      fifo_count <= produce ? fifo_count_popped : fifo_count_kept;
+      raw_count <= produce ? raw_count_popped : raw_count_kept;
     end
   end
 
