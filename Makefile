@@ -92,15 +92,15 @@ check-floorplan:
 # Pictures of the units and the clock tree, from a stage's database (IMAGE_STAGE=3_place before the tree)
 # The routed picture comes from the ECO stage's result.
 IMAGE_STAGE ?= 6_final
-IMAGE_RESULTS = $(if $(filter 6_final,$(IMAGE_STAGE)),$(ECO_RESULTS),$(RESULTS))
+IMAGE_RESULTS ?= $(RESULTS)
 layout-image:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/unit_map.tcl MCR_ODB=$(IMAGE_RESULTS)/$(IMAGE_STAGE).odb MCR_BOXES=$(WORK_HOME)/$(IMAGE_STAGE)_boxes.csv
 	python3 $(CURDIR)/flow/scripts/unit_map.py $(WORK_HOME)/$(IMAGE_STAGE)_boxes.csv $(WORK_HOME)/$(IMAGE_STAGE).png
 
 # Project checks that sign-off does not make
-# Each reads the final results (the ECO stage's) unless given others, for example OWN_ODB=$(RESULTS)/3_place.odb.
+# Each reads the routed results (base variant), as sign-off does, unless given others, for example OWN_ODB=$(RESULTS)/3_place.odb.
 OWN_DIR ?= $(CURDIR)/build/checks
-OWN_RESULTS ?= $(ECO_RESULTS)
+OWN_RESULTS ?= $(RESULTS)
 OWN_ODB ?= $(OWN_RESULTS)/6_final.odb
 OWN_NETLIST ?= $(OWN_RESULTS)/6_final.v
 OWN_FLOORPLAN ?= $(RESULTS)/2_floorplan.odb
@@ -202,9 +202,9 @@ signoff-own:
 	@failed=; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "signoff-own: FAIL$$failed"; exit 1; fi; echo "signoff-own: PASS"
 
-# The sign-off command on the final results, then the project checks
+# The sign-off command on the routed layout (the ECO stage is left out, see the configuration), then the project checks
 # The command stays on a line of its own, without $(MAKE), so that make -n only prints it.
-signoff: eco
+signoff: final
 	@mkdir -p $(OWN_DIR)
 	@signoff run signoff/ulysses_mcr.toml; echo $$? > $(OWN_DIR)/signoff.status
 	@$(MAKE) --no-print-directory signoff-own; own=$$?; \

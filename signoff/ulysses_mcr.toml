@@ -10,10 +10,11 @@ related_clocks = [["core_clk", "axil_clk"]]
 
 [vars]
 design = "design.json"
-# The flow's results: synthesis in the base variant, the layout in the ECO stage's second round
-# (-D layout=eco judges the first round, -D layout=base the routed layout before the ECO stage)
+# The flow's results: synthesis and the routed layout in the base variant. The ECO stage does not mend the
+# layout as it stands (r14's round kept 169 routing markers), so sign-off judges the routed layout;
+# -D layout=eco or layout=eco2 judges an ECO round.
 flow = "build/flow/results/asap7/ulysses_mcr"
-layout = "eco2"
+layout = "base"
 
 [files]
 synth = "$flow/base/1_2_yosys.v"
