@@ -30,6 +30,13 @@ r10e2  second ECO round on r10e1            ECO         -59.0      -6,108     +5
 r10t   whole sign-off run on r10e2          sign-off    -59.0      -6,111     +5.5       0         0
 r11    HB hold cells, pins 4 tracks apart   global rt.  -38.8      -38.8      +15.0      0                 23,159
 r12    HB hold cells, reworked clock tree   global rt.  -11.6      -11.6      +15.0      0                 23,158
+r12    detailed routing of r12              route       -36.8      -3,481     +5.4       0         0       23,158
+r13    scaled wire estimates, 2:1 die,      global rt.  +1.1       0          +15.0      0                 23,171
+       scan output buffers
+r14    egress counts pick on produce        global rt.  +25.2      0          +13.4      0                 23,181
+r14    detailed routing of r14              route       -16.1      -167       +7.0       0         0       23,181
+r14e1  ECO round on r14                     ECO         -45.2      -4,868                0         169
+r14s   whole sign-off run on r14 (routed)   sign-off    -16.1      -167       +7.0       0         0
 =====  ===================================  ==========  =========  =========  =========  ========  ======  ==========
 
 Records: ``01-trial-placement.rst`` (r0 to r2), ``02-clock-tree-trials.rst``
@@ -37,15 +44,20 @@ Records: ``01-trial-placement.rst`` (r0 to r2), ``02-clock-tree-trials.rst``
 ``04-planned-clock-tree.rst`` (r7 to r9), ``05-repair-after-routing.rst``
 (sign-off of r9, the ECO stage on r9, r10 to global routing),
 ``06-eco-rounds-hold-cells-tree.rst`` (r10 routed, its ECO rounds and
-sign-off, r11, the tree trials, r12). The DRC count
+sign-off, r11, the tree trials, r12 to global routing),
+``07-estimates-die-egress.rst`` (r12 routed, r13, r14 and its sign-off). The DRC count
 of r6 is the router's markers after its first pass, that of r7 and r8 after
 their tenth and that of r9 after its 43rd; none was the last. r9s is the
 sign-off run (slack from sign-off's timing, slow and fast corner; DRC count
 from the sign-off deck). r10's slack is that of the flow's final report on its
 extraction, and its DRC count the router's after its last pass (40). The ECO
 rounds' slack (r10e1, r10e2) comes from the flow's final report on each
-round's extraction, their DRC count from the round's router. r10s and r10t
+round's extraction, their DRC count from the round's router. r10s, r10t and r14s
 are sign-off runs, with the DRC count of the deck over the rules that it
-judges. r11 and r12 give the flow's slack after the repair at global routing,
-on global-route parasitics. For r7 to r9 the slack is the flow's after its
+judges. r11 to r14 give the flow's slack after the repair at global routing,
+on global-route parasitics; from r13 on those parasitics are scaled to the
+extraction (resistance x1.10, capacitance x1.05), which reads worse than
+the platform's values. Routed rows (r12, r14) give the flow's final report
+on its extraction, and their DRC count the router's after its last pass.
+r14e1's DRC count is the ECO router's after its last pass. For r7 to r9 the slack is the flow's after its
 repair at the tree stage, since their global routing ran no repair.
