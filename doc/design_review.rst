@@ -81,9 +81,9 @@ Findings
      - Trunk to the die centre on wide M7 and M6 with repeaters, then an H-tree.
      - ``make check-clock-latency`` after the tree; the stock builder
        missed (run r4); the planned trunk and H-tree are built (runs r7 to
-       r10) and still miss the insertion delay at the slow corner (figures in
-       the README); the reworked tree with SLVT upper buffers reads 309 ps on
-       the flow's estimate (tree trial t2) and is not yet routed
+       r10) and missed the insertion delay at the slow corner; the reworked
+       tree with SLVT upper buffers passes routed and extracted (r14:
+       core_clk 301.4 ps and 55.3 ps of skew at the slow corner)
    * - R8
      - Over the macro row only M6 runs east-west, and stock straps leave too few
        tracks for the crossing.

@@ -449,7 +449,10 @@ Floorplan
 ---------
 
 The outline is a 2:1 rectangle running east-west, sized for 54% utilization from
-the cell area after the scan swap plus the macros. The staging row stands flush
+the cell area after the scan swap plus the macros. The core is 2:1, and the pin
+margin between die and core is twice as wide on the east and west sides as on
+the north and south, so that the die is 2:1 as well (r14: core 285.12 x 142.56
+um, die 293.76 x 146.88 um). The staging row stands flush
 with the south core edge: four lane pairs from the west, each holding lane *k*
 of bank 0 (mirrored) and bank 1 with their pin edges facing a channel of about
 12 um, and the group table at the east end of the row. The channel holds the
