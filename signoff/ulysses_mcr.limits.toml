@@ -112,3 +112,8 @@ min = 200.0
 [[goal]]
 figure = "bench_read_beats_per_cycle"
 min = 1.0
+
+# outline fixed at RTL freeze: die 293.76 x 146.88 um, 2:1 east-west, from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 43148.0
