@@ -203,10 +203,12 @@ signoff-own:
 	if [ -n "$$failed" ]; then echo "signoff-own: FAIL$$failed"; exit 1; fi; echo "signoff-own: PASS"
 
 # The sign-off command on the routed layout (the ECO stage is left out, see the configuration), then the project checks
+# --record writes the run's figures into runs/signoff.csv.
+SIGNOFF_THREADS ?= $(NUM_CORES)
 # The command stays on a line of its own, without $(MAKE), so that make -n only prints it.
 signoff: final
 	@mkdir -p $(OWN_DIR)
-	@signoff run signoff/ulysses_mcr.toml; echo $$? > $(OWN_DIR)/signoff.status
+	@signoff run -j $(SIGNOFF_THREADS) signoff/ulysses_mcr.toml --record; echo $$? > $(OWN_DIR)/signoff.status
 	@$(MAKE) --no-print-directory signoff-own; own=$$?; \
 	command=$$(cat $(OWN_DIR)/signoff.status 2>/dev/null || echo 1); \
 	echo "signoff: sign-off command exit $$command, project checks exit $$own"; \

@@ -332,6 +332,38 @@ A return of up to 1,023 to a queue credit saturates at 255.
 The bank keeps an eligibility flag per VF (both credits nonzero), loaded from
 the new values at each edge, so that the loop reads one flag per VF.
 
+The returned credit is read a cycle ahead of its add, so that the add cycle
+holds only the add, the saturation and the fan-out to every VF. In cycle *n*,
+while the port register holds the return, its VF and kind select one credit,
+and at edge *n+1*, with the decode register, a base register and an amount
+register are loaded from three terms of cycle *n*:
+
+* *read*: the selected credit as held in cycle *n*;
+* *same*: the return in the decode register in cycle *n* (the one accepted one
+  edge earlier, added at edge *n+1*) has the same VF and kind;
+* *took*: consume_credit acts on that VF in cycle *n*, so both its credits fall
+  by one at edge *n+1*.
+
+===============  ============================  =============================
+Case             Base register                 Amount register
+===============  ============================  =============================
+not *same*       *read*                        count, less one if *took*
+*same*           the value that the earlier    count
+                 return writes at edge *n+1*,
+                 with or without the
+                 decrement as *took* says
+===============  ============================  =============================
+
+A queue count is clipped to 255 before either. In cycle *n+1* the new credit is
+min(base + amount - *d*, maximum), *d* being the decrement of cycle *n+1*.
+Without *same*, base + amount is old - 1 + count when *took*, and old - 1 is
+below the maximum, so saturating once after both equals saturating after each,
+as the formula above does. With *same*, the base is what the earlier return
+wrote. One cycle of forwarding suffices: a return accepted two or more edges
+earlier is in the credits by edge *n+1*. The latency is unchanged: picks in
+cycle *n+2* see the return. A return for a VF at or above NUM_VF, or with count
+zero, is never *same* for the next one, since it writes nothing.
+
 Drop counters
 -------------
 

@@ -34,7 +34,10 @@ module mcr_credit_bank #(
   // Decode register
   logic       decode_clk;
   logic [NUM_VF-1:0] decode_hit;
+  logic       decode_valid;
+  logic [6:0] decode_vf;
   logic       decode_kind;
+  logic [9:0] decode_base;
   logic [9:0] decode_amount;
 
   logic [7:0] queue_credit [NUM_VF];
@@ -58,13 +61,21 @@ module mcr_credit_bank #(
   end
 
   // Decode the VF one-hot, dropping returns that change nothing
-  always_ff @(posedge clk) begin
+  logic [NUM_VF-1:0] port_hit;
+
+  always_comb begin
     for (int v = 0; v < NUM_VF; v++) begin
-      if (rst) begin
-        decode_hit[v] <= 1'b0;
-      end else begin
-        decode_hit[v] <= port_valid && port_vf == 7'(v) && port_count != '0;
-      end
+      port_hit[v] = port_vf == 7'(v);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decode_hit <= '0;
+      decode_valid <= 1'b0;
+    end else begin
+      decode_hit <= port_valid && port_count != '0 ? port_hit : '0;
+      decode_valid <= port_valid && port_count != '0 && |port_hit;
     end
   end
 
@@ -75,19 +86,49 @@ module mcr_credit_bank #(
     .gclk   (decode_clk)
   );
 
-  // Clip queue returns to the queue maximum ahead of the add
-  always_ff @(posedge decode_clk) begin
-    decode_kind <= port_kind;
-    if (port_kind || port_count[9:8] == 2'b00) begin
-      decode_amount <= port_count;
-    end else begin
-      decode_amount <= 10'd255;
+  // Read the returned credit a cycle ahead of its add
+  logic [7:0]  port_queue;
+  logic [9:0]  port_ring;
+  logic [9:0]  port_read;
+  logic [9:0]  port_amount;
+  logic [NUM_VF-1:0] taken;
+  logic        port_taken;
+  logic        port_same;
+  logic [9:0]  return_keep;
+  logic [9:0]  return_take;
+
+  always_comb begin
+    port_queue = '0;
+    port_ring = '0;
+    for (int v = 0; v < NUM_VF; v++) begin
+      port_queue = port_queue | ({8{port_hit[v]}} & queue_credit[v]);
+      port_ring = port_ring | ({10{port_hit[v]}} & ring_credit[v]);
     end
   end
 
-  // Read the returned pair once, centrally
-  logic [7:0]  return_queue;
-  logic [9:0]  return_ring;
+  assign port_read = port_kind ? port_ring : {2'b00, port_queue};
+
+  // Clip queue returns to the queue maximum
+  assign port_amount = port_kind || port_count[9:8] == 2'b00 ? port_count : 10'd255;
+
+  // Catch a decrement or an add on the same credit at the next edge
+  assign port_taken = |(taken & port_hit);
+  assign port_same = decode_valid && decode_vf == port_vf && decode_kind == port_kind;
+
+  // A decrement without a return of this kind goes into the amount, since old - 1 never saturates.
+  always_ff @(posedge decode_clk) begin
+    decode_vf <= port_vf;
+    decode_kind <= port_kind;
+    if (port_same) begin
+      decode_base <= port_taken ? return_take : return_keep;
+      decode_amount <= port_amount;
+    end else begin
+      decode_base <= port_read;
+      decode_amount <= port_amount - 10'(port_taken);
+    end
+  end
+
+  // Add the return to its base
   logic [10:0] return_sum;
   logic [10:0] return_less;
   logic [7:0]  queue_return_keep;
@@ -96,23 +137,16 @@ module mcr_credit_bank #(
   logic [9:0]  ring_return_take;
   logic        return_take_any;
 
-  always_comb begin
-    return_queue = '0;
-    return_ring = '0;
-    for (int v = 0; v < NUM_VF; v++) begin
-      return_queue = return_queue | ({8{decode_hit[v]}} & queue_credit[v]);
-      return_ring = return_ring | ({10{decode_hit[v]}} & ring_credit[v]);
-    end
-  end
-
   // Form the saturated sums with and without the decrement
-  assign return_sum = (decode_kind ? {1'b0, return_ring} : {3'b000, return_queue}) + {1'b0, decode_amount};
+  assign return_sum = {1'b0, decode_base} + {1'b0, decode_amount};
   assign return_less = return_sum - 11'd1;
   assign queue_return_keep = return_sum[8] ? 8'd255 : return_sum[7:0];
   assign queue_return_take = return_less[8] ? 8'd255 : return_less[7:0];
   assign ring_return_keep = return_sum[10] ? 10'd1023 : return_sum[9:0];
   assign ring_return_take = return_less[10] ? 10'd1023 : return_less[9:0];
   assign return_take_any = return_less != 11'd0;
+  assign return_keep = decode_kind ? ring_return_keep : {2'b00, queue_return_keep};
+  assign return_take = decode_kind ? ring_return_take : {2'b00, queue_return_take};
 
   // Update each credit pair
   for (genvar v = 0; v < NUM_VF; v++) begin : g_vf
@@ -137,14 +171,16 @@ module mcr_credit_bank #(
     assign ring_keep_next = ring_return ? ring_return_keep : ring_credit[v];
     assign ring_take_next = ring_return ? ring_return_take : ring_credit[v] - 10'd1;
 
-    // A return of at least one leaves its credit nonzero. A pick only takes from a pair of
-    // nonzero credits, so a taken credit becomes zero only when it was one and gets no return.
+    // A return of at least one leaves its credit nonzero, since base + amount is at least one even when a
+    // decrement went into the amount. A pick only takes from a pair of nonzero credits, so a taken credit
+    // becomes zero only when it was one and gets no return.
     assign eligible_keep_next = (queue_credit[v] != '0 || queue_return) && (ring_credit[v] != '0 || ring_return);
     assign eligible_take_next = (queue_return ? return_take_any : queue_credit[v] != 8'd1)
                              && (ring_return ? return_take_any : ring_credit[v] != 10'd1);
 
     // Select late with the one-hot pick
     assign take = consume_credit & pick_onehot[v] & eligible[v];
+    assign taken[v] = take;
 
     always_ff @(posedge clk) begin
       if (rst) begin
