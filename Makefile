@@ -137,7 +137,29 @@ define own_clock_check
 	if [ $$failed != 0 ]; then echo "$(1): FAIL"; exit 1; fi; echo "$(1): PASS"
 endef
 
-.PHONY: signoff signoff-own $(OWN_CHECKS)
+.PHONY: signoff signoff-own $(OWN_CHECKS) prove-credit-bank
+
+# Credit bank against its frozen revision, unbounded (PDR), at four VFs
+# The miter compares cr_ready, the eligible flags and the register read port at every edge after reset.
+# Seen to fail: a copy of the bank whose same-credit test ignores the kind, given as CREDIT_BANK_RTL.
+PROVE_DIR ?= $(CURDIR)/build/prove/credit_bank
+CREDIT_BANK_FROZEN = a78f306
+CREDIT_BANK_RTL ?= $(CURDIR)/rtl/mcr_credit_bank.sv
+prove-credit-bank:
+	@rm -rf $(PROVE_DIR) && mkdir -p $(PROVE_DIR)
+	@git -C $(CURDIR) show $(CREDIT_BANK_FROZEN):rtl/mcr_credit_bank.sv | \
+	  sed 's/^module mcr_credit_bank /module mcr_credit_bank_frozen /' > $(PROVE_DIR)/mcr_credit_bank_frozen.sv
+	@grep -q "^module mcr_credit_bank_frozen " $(PROVE_DIR)/mcr_credit_bank_frozen.sv || \
+	  { echo "prove-credit-bank: FAIL, no frozen credit bank at $(CREDIT_BANK_FROZEN)"; exit 1; }
+	@cp $(CURDIR)/tests/credit_bank/credit_bank.sby $(CURDIR)/tests/credit_bank/credit_bank_miter.sv \
+	  $(CURDIR)/tests/asap7_icg.v $(CURDIR)/rtl/mcr_clock_gate.sv $(PROVE_DIR)/
+	@cp $(CREDIT_BANK_RTL) $(PROVE_DIR)/mcr_credit_bank.sv
+	@echo "prove-credit-bank: proving $(CREDIT_BANK_RTL) against $(CREDIT_BANK_FROZEN) in $(PROVE_DIR)"
+	@cd $(PROVE_DIR) && sby -f credit_bank.sby > sby.log 2>&1; status=$$?; \
+	grep -E "summary|DONE" $(PROVE_DIR)/sby.log | tail -3; \
+	if [ $$status = 0 ] && grep -q "DONE (PASS" $(PROVE_DIR)/sby.log; then echo "prove-credit-bank: PASS"; \
+	else echo "prove-credit-bank: FAIL"; exit 1; fi
+
 
 # Scan shift through every chain of the final netlist, with scan_en high
 # Seen to fail: a copy of the placed netlist with one flop's SI tied to 1'b0, given as OWN_NETLIST, failed chain 7
