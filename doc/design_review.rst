@@ -5,7 +5,9 @@ The plan was reviewed before design work by reading it against the
 requirements: concrete cases were worked through it step by step, and its
 budgets were recomputed. Each row below is a fault that was shown with a
 failing case, the fix now in the specification, and the testbench run or flow
-run that covers it. A second reading of the plan added rows S1 to S4. Runs are
+run that covers it. A second reading of the plan added rows S1 to S4, and a reading of the
+credit bank's read ahead (specification, Credit bank) against the frozen bank
+and the reference model added rows C1 to C4. Runs are
 named as the testbench's plusargs (``test=r1`` and so on) or as the flow run in
 the runs table.
 
@@ -148,3 +150,41 @@ Findings
      - Three lookahead entries. A wire stage added between the table and the
        loop needs one more.
      - ``test=r4``, ``test=workload``
+   * - C1
+     - A drop of the returned VF in the port cycle (queue credit 0, ring 5,
+       a queue return of 3) took one from the amount if *took* were formed
+       from consume_credit and the pick alone, since consume_credit is high
+       in every decision cycle. The credit became 2 where the model gives 3.
+     - serious
+     - *took* is the OR of each VF's own decrement (consume_credit, its pick
+       bit and its eligibility flag) over the port VF's one-hot, so it is
+       exactly the decrement and follows any gate on consume_credit.
+     - ``make prove-credit-bank`` (every input sequence at four VFs)
+   * - C2
+     - A return of 1 with a take in the port cycle has an amount of 0. Had
+       the decode register tested the amount, the return would be lost
+       (credits 2/2, a copy and a queue return of 1 in one cycle gave 1/1
+       where the model gives 2/1).
+     - serious
+     - The decode register tests the count, never the amount, and base plus
+       amount is at least one.
+     - ``make prove-credit-bank``, ``test=limits`` (returns of 1 with the
+       take of the last credit)
+   * - C3
+     - The bench reached the forwarding only once (a saturated ring return
+       behind another to one VF, with no take), and nothing showed a take in
+       the port cycle.
+     - serious
+     - Seventeen directed sequences place returns one edge apart on one VF
+       and kind, on one VF of both kinds, with counts of 0 and 1, a VF
+       above NUM_VF between them, at saturation, and with the take in each
+       cycle around them, and read CREDIT while the credits change.
+     - ``test=limits`` (credit sequences)
+   * - C4
+     - An indexed read of the credits at a VF at or above NUM_VF gives an
+       unknown value in four-state and gate-level simulation.
+     - minor
+     - The read is an AND-OR over the port VF's one-hot, as the CREDIT read
+       is, and base and amount load only behind the decode clock gate and are
+       used only under the decode hit.
+     - ``make check-four-state``, gate-level simulation in sign-off

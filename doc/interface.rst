@@ -211,6 +211,20 @@ one cycle                                        write waits, and the slot is wr
 Register read and drop of one counter            The value counts exactly the drops decided
                                                  before the sampling cycle; a drop decided
                                                  in that cycle counts in the next read.
+DROP_LO read of an index at or above NUM_VF      Reads 0 and answers OKAY without a core
+after a read of a VF                             access. The snapshot becomes 0, so a
+                                                 DROP_HI read at any index returns 0 until
+                                                 the next DROP_LO read of a VF.
+Register reset alone during a DROP_LO read,      The read in progress is abandoned. A read
+then the read again with the next request right  that the core holds for the counter port is
+behind it                                        dropped in the first cycle of the reset,
+                                                 and one granted in the cycle before loads
+                                                 its value with no acknowledge. The reset
+                                                 clears both toggles and the snapshot, so
+                                                 DROP_HI reads 0 and the repeated read and
+                                                 the request behind it each get their own
+                                                 acknowledge, with the counts of their own
+                                                 sampling cycles.
 Staging write and staging read on one bank       The read goes first; the write waits.
 Frame of one beat                                Stored in both banks at row s*16. Each read
                                                  of it uses the bank that the previous

@@ -1299,6 +1299,9 @@ module mcr_model #(
               rdata_q <= drop_snapshot[63:32];
             end else if (index >= NUM_VF) begin
               rdata_q <= '0;
+              if (address >= 12'h800) begin
+                drop_snapshot <= '0;
+              end
             end else if (!core_ready) begin
               rresp_q <= RESP_SLVERR;
             end else begin

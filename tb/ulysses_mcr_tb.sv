@@ -406,6 +406,7 @@ module ulysses_mcr_tb;
   longint copies [NUM_VF];
   longint returned_queue [NUM_VF];
   longint returned_ring [NUM_VF];
+  longint drops_read [NUM_VF];
   logic   credit_exact = 1'b1;
   int     last_serial = -1;
   int     last_vf = -1;
@@ -419,6 +420,7 @@ module ulysses_mcr_tb;
       copies[v] = 0;
       returned_queue[v] = 0;
       returned_ring[v] = 0;
+      drops_read[v] = 0;
     end
     credit_exact = 1'b1;
     last_serial = -1;
@@ -752,6 +754,7 @@ module ulysses_mcr_tb;
   int      return_pointer = 0;
   int      return_idle_pct = 0;
   longint  return_edge = 0;
+  longint  return_edges [$];
 
   function automatic void account_return(input return_t item);
     longint outstanding;
@@ -811,6 +814,7 @@ module ulysses_mcr_tb;
       return_take = cr_valid && dut_cr_ready;
       if (return_take) begin
         return_edge = cycle + 1;
+        return_edges.push_back(cycle + 1);
         item.vf = cr_vf;
         item.kind = cr_kind;
         item.count = cr_count;
@@ -1086,23 +1090,84 @@ module ulysses_mcr_tb;
     end
   endtask
 
-  function automatic logic model_idle();
-    return model.write_count == 0 && !model.input_valid && !model.record_valid && model.expand_count == 0
-           && !model.table_read_valid && model.look_count == 0 && !model.loop_valid && model.copy_count == 0
-           && !model.s1_valid && model.s2_count == 0 && !model.seq_valid && !model.read_request.valid
-           && !model.read_latched.valid && !model.read_lane.valid && model.raw_count == 0 && !model.out_valid
-           && (model.slot_free | model.slot_written | model.slot_expanded) != 16'h0000
-           && model.slot_written == 16'h0000;
+  function automatic logic returns_pending();
+    if (return_queue.size() > 0 || cr_valid) begin
+      return 1'b1;
+    end
+    if (replenish) begin
+      for (int v = 0; v < NUM_VF; v++) begin
+        if (pending_queue[v] > 0 || pending_ring[v] > 0) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
   endfunction
 
-  task automatic drain(input int limit);
-    int waited;
-    waited = 0;
-    while (tx_queue.size() > 0 || source_active || return_queue.size() > 0 || !model_idle() || cr_valid) begin
+  // Wait for the source and the queue manager, then for the egress to stay idle
+  task automatic wait_ports_quiet(input longint started, input int limit);
+    int quiet;
+    quiet = 0;
+    while (tx_queue.size() > 0 || source_active || returns_pending() || quiet < 16) begin
       @(negedge core_clk);
-      waited++;
-      if (waited > limit) begin
+      quiet = dut_m_axis_tvalid ? 0 : quiet + 1;
+      if (cycle - started > longint'(limit)) begin
         fail($sformatf("drain did not finish in %0d cycles", limit));
+      end
+    end
+  endtask
+
+  // Traffic ends when every decision of every accepted frame is seen on the ports, as a copy at m_axis or in the
+  // VF's drop counter read over AXI-Lite. A VF's counter is read again only while the VF is short, and only its
+  // DROP_LO word, since no run drops 2^32 times and check_counts reads both words.
+  task automatic drain(input int limit);
+    longint      started;
+    logic        balanced;
+    logic [31:0] low;
+    started = cycle;
+    if (!e2e_on) begin
+      fail("drain needs the end-to-end counts");
+    end
+    do begin
+      wait_ports_quiet(started, limit);
+      balanced = 1'b1;
+      for (int v = 0; v < NUM_VF; v++) begin
+        if (copies[v] + drops_read[v] != decided[v]) begin
+          reg_read(ADDR_DROP + 12'(8 * v), low);
+          drops_read[v] = longint'(low);
+        end
+        if (copies[v] + drops_read[v] > decided[v]) begin
+          fail($sformatf("VF %0d shows %0d copies and %0d drops for %0d decisions", v, copies[v], drops_read[v],
+                         decided[v]));
+        end
+        if (copies[v] + drops_read[v] != decided[v]) begin
+          balanced = 1'b0;
+        end
+      end
+    end while (!balanced || returns_pending());
+    cycles(8);
+  endtask
+
+  // Drain by totals, for traffic whose groups change under it but keep their sizes
+  task automatic drain_totals(input longint decisions, input longint copies_before, input longint drops_before,
+                              input int limit);
+    longint started;
+    longint count;
+    longint drops;
+    started = cycle;
+    forever begin
+      wait_ports_quiet(started, limit);
+      drops = 0;
+      for (int v = 0; v < NUM_VF; v++) begin
+        read_drops(v, count);
+        drops += count;
+      end
+      if ((out_copies - copies_before) + (drops - drops_before) > decisions) begin
+        fail($sformatf("%0d copies and %0d drops for %0d decisions", out_copies - copies_before,
+                       drops - drops_before, decisions));
+      end
+      if ((out_copies - copies_before) + (drops - drops_before) == decisions && !returns_pending()) begin
+        break;
       end
     end
     cycles(8);
@@ -1588,6 +1653,7 @@ module ulysses_mcr_tb;
     longint count;
     longint previous [NUM_VF];
     int     vf;
+    logic   flooding;
     bring_up();
     for (int v = 0; v < NUM_VF; v++) begin
       previous[v] = 0;
@@ -1598,13 +1664,18 @@ module ulysses_mcr_tb;
     while (!source_active) begin
       @(negedge core_clk);
     end
-    for (int i = 0; i < 300 && (tx_queue.size() > 0 || !model_idle()); i++) begin
-      vf = (i < 40) ? urange(0, 3) : urange(0, NUM_VF - 1);
+    // Read until the last VF's counter holds every drop of the flood, since its drop is the flood's last decision
+    flooding = 1'b1;
+    for (int i = 0; i < 300 && flooding; i++) begin
+      vf = (i < 40) ? urange(0, 3) : chance(20) ? NUM_VF - 1 : urange(0, NUM_VF - 1);
       read_drops(vf, count);
       if (count < previous[vf]) begin
         fail($sformatf("VF %0d drop count went back from %0d to %0d", vf, previous[vf], count));
       end
       previous[vf] = count;
+      if (tx_queue.size() == 0 && !source_active && vf == NUM_VF - 1 && count == decided[vf]) begin
+        flooding = 1'b0;
+      end
     end
     progress("flood reads done");
     drain(100000);
@@ -1899,6 +1970,353 @@ module ulysses_mcr_tb;
     progress($sformatf("returns to VFs %0d to 127 and of count 0 left every credit unchanged", NUM_VF));
   endtask
 
+  // Credit return sequences on one VF around its picks
+  // The holder's first beat at edge e puts the first pick after it in cycle p = e+3+H, and frame j of the sequence
+  // is picked in cycle p+j, so its decrement is at edge p+j+1. A return taken at edge p+a-2 is added at edge p+a.
+  typedef struct packed {
+    int add;
+    int vf;
+    int kind;
+    int count;
+  } credit_step_t;
+
+  localparam int SEQUENCES = 17;
+  localparam int SEQUENCE_SPAN = 24;
+  localparam int SEQUENCE_LEAD = 8;
+
+  int           plan_slots [$];
+  credit_step_t plan_steps [$];
+
+  function automatic void plan_return(input int add, input int vf, input int kind, input int count);
+    credit_step_t step;
+    step.add = add;
+    step.vf = vf;
+    step.kind = kind;
+    step.count = count;
+    plan_steps.push_back(step);
+  endfunction
+
+  // Set out the start credits, the frames after the holder (the VF or the dry spacer) and the returns
+  function automatic string plan_sequence(input int index, input int vf, input int spacer, output int queue,
+                                          output int ring);
+    plan_slots.delete();
+    plan_steps.delete();
+    queue = 2;
+    ring = 2;
+    case (index)
+      0: begin
+        plan_slots = '{vf};
+        plan_return(1, vf, 0, 3);
+        plan_return(2, vf, 0, 5);
+        return "two queue returns back to back, the take with the first";
+      end
+      1: begin
+        plan_slots = '{vf};
+        plan_return(0, vf, 0, 3);
+        plan_return(1, vf, 0, 5);
+        return "two queue returns back to back, the take with the second";
+      end
+      2: begin
+        plan_slots = '{vf};
+        plan_return(0, vf, 0, 3);
+        plan_return(2, vf, 0, 5);
+        return "queue returns in the cycles before and after the take";
+      end
+      3: begin
+        plan_slots = '{vf};
+        plan_return(2, vf, 0, 3);
+        plan_return(3, vf, 0, 5);
+        return "two queue returns back to back after the take";
+      end
+      4: begin
+        queue = 3;
+        ring = 3;
+        plan_slots = '{vf};
+        plan_return(1, vf, 0, 2);
+        plan_return(2, vf, 1, 4);
+        return "queue then ring return, the take with the queue return";
+      end
+      5: begin
+        queue = 3;
+        ring = 3;
+        plan_slots = '{vf};
+        plan_return(0, vf, 1, 2);
+        plan_return(1, vf, 0, 4);
+        return "ring then queue return, the take with the queue return";
+      end
+      6: begin
+        queue = 1;
+        ring = 1;
+        plan_slots = '{vf, vf, vf};
+        plan_return(1, vf, 0, 1);
+        plan_return(2, vf, 1, 1);
+        return "queue return of 1 with the take of the last credit, then a ring return";
+      end
+      7: begin
+        queue = 1;
+        ring = 2;
+        plan_slots = '{vf, vf};
+        plan_return(1, vf, 1, 1);
+        return "ring return of 1 with the take of the last queue credit";
+      end
+      8: begin
+        queue = 1;
+        ring = 1;
+        plan_slots = '{vf, vf};
+        plan_return(0, vf, 0, 2);
+        plan_return(1, vf, 1, 3);
+        plan_return(2, vf, 0, 4);
+        plan_return(3, vf, 1, 5);
+        return "four returns back to back over two takes";
+      end
+      9: begin
+        plan_slots = '{vf};
+        plan_return(0, vf, 0, 1);
+        plan_return(1, vf, 0, 1);
+        plan_return(2, vf, 0, 1);
+        return "three queue returns of 1 back to back over the take";
+      end
+      10: begin
+        plan_slots = '{vf, vf};
+        plan_return(0, vf, 0, 3);
+        plan_return(1, vf, 0, 0);
+        plan_return(2, vf, 0, 4);
+        return "a return of count 0 between two queue returns";
+      end
+      11: begin
+        plan_slots = '{vf, vf};
+        plan_return(0, vf, 0, 3);
+        plan_return(1, 127, 1, 1023);
+        plan_return(2, vf, 1, 4);
+        return "a return to VF 127 between a queue and a ring return";
+      end
+      12: begin
+        queue = 1;
+        ring = 1;
+        plan_slots = '{vf, vf};
+        plan_return(0, vf, 0, 1);
+        plan_return(1, 127, 0, 1);
+        plan_return(2, vf, 1, 1);
+        return "returns of 1 around a return to VF 127, the last ring credit taken";
+      end
+      13: begin
+        queue = 250;
+        ring = 1020;
+        plan_slots = '{vf, spacer, vf};
+        plan_return(1, vf, 0, 4);
+        plan_return(2, vf, 0, 300);
+        plan_return(3, vf, 1, 2);
+        plan_return(4, vf, 1, 5);
+        return "queue credit over 255 and ring credit to 1,023";
+      end
+      14: begin
+        queue = 255;
+        ring = 1023;
+        plan_slots = '{vf, vf};
+        plan_return(1, vf, 0, 1023);
+        plan_return(2, vf, 1, 1023);
+        return "returns of 1,023 with takes on credits at their maximum";
+      end
+      15: begin
+        queue = 5;
+        ring = 1022;
+        plan_slots = '{vf, spacer, vf, spacer};
+        plan_return(1, vf, 1, 1);
+        plan_return(2, vf, 1, 1);
+        plan_return(3, vf, 1, 1);
+        plan_return(4, vf, 1, 2);
+        return "ring returns of 1 and 2 around 1,023 with takes";
+      end
+      default: begin
+        queue = 1;
+        ring = 1;
+        plan_slots = '{vf};
+        plan_return(1, vf, 0, 256);
+        return "queue return of 256 with the take of the last credit";
+      end
+    endcase
+  endfunction
+
+  task automatic credit_sequence(input int index, input int vf, input int spacer, inout int changing_reads);
+    string   name;
+    int      start_queue;
+    int      start_ring;
+    int      queue [SEQUENCE_SPAN];
+    int      ring [SEQUENCE_SPAN];
+    logic    picked [SEQUENCE_SPAN];
+    int      expect_copies;
+    int      expect_drops;
+    int      holder_picks;
+    int      read_queue;
+    int      read_ring;
+    int      last_slot;
+    int      previous_slot;
+    int      k;
+    longint  seen_edge;
+    longint  first_pick;
+    longint  read_sample;
+    longint  copies_before;
+    longint  drops_before;
+    longint  count;
+    logic [31:0] word;
+    logic [1:0]  response;
+    return_t item;
+
+    name = plan_sequence(index, vf, spacer, start_queue, start_ring);
+    give_credit(vf, start_queue, start_ring);
+    while (return_queue.size() > 0 || cr_valid) begin
+      @(negedge core_clk);
+    end
+    cycles(4);
+    read_drops(vf, drops_before);
+    copies_before = copies[vf];
+
+    // Follow the VF's credits cycle by cycle, index k holding cycle p+k-SEQUENCE_LEAD
+    queue[0] = start_queue;
+    ring[0] = start_ring;
+    picked[0] = 1'b0;
+    expect_copies = 0;
+    expect_drops = 0;
+    for (k = 1; k < SEQUENCE_SPAN; k++) begin
+      int  slot;
+      logic take;
+      slot = k - 1 - SEQUENCE_LEAD;
+      take = 1'b0;
+      if (slot >= 0 && slot < plan_slots.size() && plan_slots[slot] == vf) begin
+        take = queue[k - 1] > 0 && ring[k - 1] > 0;
+        if (take) begin
+          expect_copies++;
+        end else begin
+          expect_drops++;
+        end
+      end
+      queue[k] = queue[k - 1] - int'(take);
+      ring[k] = ring[k - 1] - int'(take);
+      foreach (plan_steps[i]) begin
+        if (plan_steps[i].add == k - SEQUENCE_LEAD && plan_steps[i].vf == vf && plan_steps[i].count > 0) begin
+          if (plan_steps[i].kind == 0) begin
+            queue[k] = (queue[k] + plan_steps[i].count > 255) ? 255 : queue[k] + plan_steps[i].count;
+          end else begin
+            ring[k] = (ring[k] + plan_steps[i].count > 1023) ? 1023 : ring[k] + plan_steps[i].count;
+          end
+        end
+      end
+    end
+
+    // Queue the holder and the sequence's frames
+    holder_picks = $countones(group_mirror[GROUP_EVEN] & LIVE_VFS);
+    seen_edge = frame_edge;
+    tx_queue.push_back(make_frame(60, GROUP_EVEN, 3, 1'b0, 1'b0, 0));
+    foreach (plan_slots[j]) begin
+      tx_queue.push_back(make_frame(urange(14, 60), plan_slots[j], 5, 1'b1, 1'b0, 0));
+    end
+    while (frame_edge == seen_edge) begin
+      @(negedge core_clk);
+    end
+    first_pick = frame_edge + 3 + longint'(holder_picks);
+    return_edges.delete();
+
+    // Put the returns on the port at their edges, runs of consecutive edges back to back, and read the
+    // credits once in the middle of the changes
+    fork
+      begin
+        for (int i = 0; i < plan_steps.size(); i++) begin
+          longint take_edge;
+          take_edge = first_pick + longint'(plan_steps[i].add) - 2;
+          if (i == 0 || plan_steps[i].add != plan_steps[i - 1].add + 1) begin
+            if (cycle > take_edge - 2) begin
+              fail($sformatf("sequence %0d: return due at edge %0d, too late in cycle %0d", index, take_edge, cycle));
+            end
+            while (cycle < take_edge - 2) begin
+              @(negedge core_clk);
+            end
+            @(posedge core_clk);
+            for (int j = i; j < plan_steps.size() && plan_steps[j].add == plan_steps[i].add + (j - i); j++) begin
+              item.vf = 7'(plan_steps[j].vf);
+              item.kind = 1'(plan_steps[j].kind);
+              item.count = 10'(plan_steps[j].count);
+              return_queue.push_back(item);
+            end
+          end
+        end
+      end
+      begin
+        while (cycle < first_pick - 4 + longint'(index % 5)) begin
+          @(negedge core_clk);
+        end
+        axil_read_raw(ADDR_CREDIT + 12'(4 * vf), 0, word, response);
+        read_sample = read_address_edge + 2;
+      end
+    join
+    drain(4000);
+
+    // Check the return edges, the picks, the read in the middle and the outcome
+    if (return_edges.size() != plan_steps.size()) begin
+      fail($sformatf("sequence %0d: %0d returns taken, %0d planned", index, return_edges.size(), plan_steps.size()));
+    end
+    foreach (plan_steps[i]) begin
+      if (return_edges[i] != first_pick + longint'(plan_steps[i].add) - 2) begin
+        fail($sformatf("sequence %0d: return %0d taken at edge %0d, planned %0d", index, i, return_edges[i],
+                       first_pick + longint'(plan_steps[i].add) - 2));
+      end
+    end
+    last_slot = -1;
+    previous_slot = -1;
+    foreach (plan_slots[j]) begin
+      if (plan_slots[j] == vf) begin
+        previous_slot = last_slot;
+        last_slot = j;
+      end
+    end
+    if (pick_cycle[vf] != first_pick + longint'(last_slot)
+        || (previous_slot >= 0 && pick_before[vf] != first_pick + longint'(previous_slot))) begin
+      fail($sformatf("sequence %0d: VF %0d picked in cycles %0d and %0d, planned %0d and %0d", index, vf,
+                     pick_before[vf], pick_cycle[vf], first_pick + longint'(previous_slot),
+                     first_pick + longint'(last_slot)));
+    end
+    if (index == 0) begin
+      progress($sformatf("sequence 0: pick in cycle %0d, its decrement at edge %0d; returns taken at edges %0d and %0d, added at edges %0d and %0d",
+                         pick_cycle[vf], pick_cycle[vf] + 1, return_edges[0], return_edges[1], return_edges[0] + 2,
+                         return_edges[1] + 2));
+    end
+    k = int'(read_sample - first_pick) + SEQUENCE_LEAD;
+    if (k < 1 || k >= SEQUENCE_SPAN) begin
+      fail($sformatf("sequence %0d: credit read sampled in cycle %0d, outside the sequence", index, read_sample));
+    end
+    if (response != OKAY || word != {6'd0, 10'(ring[k]), 8'd0, 8'(queue[k])}) begin
+      fail($sformatf("sequence %0d: credit read sampled in cycle %0d gave %0d/%0d (%0d), expected %0d/%0d", index,
+                     read_sample, word[7:0], word[25:16], response, queue[k], ring[k]));
+    end
+    if (queue[k] != queue[k - 1] || ring[k] != ring[k - 1]) begin
+      changing_reads++;
+    end
+    read_credits(vf, read_queue, read_ring);
+    read_drops(vf, count);
+    if (read_queue != queue[SEQUENCE_SPAN - 1] || read_ring != ring[SEQUENCE_SPAN - 1]
+        || copies[vf] - copies_before != longint'(expect_copies) || count - drops_before != longint'(expect_drops)) begin
+      fail($sformatf("sequence %0d (%s): VF %0d credits %0d/%0d, %0d copies, %0d drops; expected %0d/%0d, %0d, %0d",
+                     index, name, vf, read_queue, read_ring, copies[vf] - copies_before, count - drops_before,
+                     queue[SEQUENCE_SPAN - 1], ring[SEQUENCE_SPAN - 1], expect_copies, expect_drops));
+    end
+    progress($sformatf("sequence %0d, %s: VF %0d from %0d/%0d to %0d/%0d, %0d copies, %0d drops", index, name, vf,
+                       start_queue, start_ring, read_queue, read_ring, expect_copies, expect_drops));
+  endtask
+
+  task automatic credit_return_sequences();
+    int changing_reads;
+    changing_reads = 0;
+    pick_watch = 1'b1;
+    for (int index = 0; index < SEQUENCES; index++) begin
+      credit_sequence(index, 23 + 2 * index, DRY_FIRST + 1, changing_reads);
+    end
+    pick_watch = 1'b0;
+    progress($sformatf("%0d of %0d credit reads sampled in a cycle in which the credits changed", changing_reads,
+                       SEQUENCES));
+    if (changing_reads == 0) begin
+      fail("no credit read met a credit change");
+    end
+  endtask
+
   // Sweep a credit return across the decrement of a pick on the same VF
   // A pick in cycle e+3 after the first beat's edge e decrements at edge e+4, and a return taken at edge r is
   // added at edge r+2, so the offset of the two edges is r-e-2.
@@ -2040,6 +2458,62 @@ module ulysses_mcr_tb;
     end
   endtask
 
+  // Sweep a drop counter read across a drop that does not carry
+  // A read seen in cycle t with the port free is granted in t and sampled there. A second grant in cycle t+1 would
+  // bring a drop of cycle t into the value that the register side takes at the axil_clk edge t+4.
+  task automatic plain_read_sweep(input int vf);
+    longint      count;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [1:0]  response;
+    longint      seen_edge;
+    longint      drop_cycle;
+    longint      sample_cycle;
+    longint      expected;
+    int          in_drop_cycle;
+    in_drop_cycle = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      read_drops(vf, count);
+      for (int i = 0; i < int'((5 - count % 4) % 4); i++) begin
+        tx_queue.push_back(make_frame(14, vf, 1, 1'b0, 1'b0, 0));
+      end
+      drain(2000);
+      read_drops(vf, count);
+      while ((cycle % 2) != longint'(trial % 2)) begin
+        @(negedge core_clk);
+      end
+
+      // Start the read with the frame, so that it is seen from a few cycles before the drop to a few after
+      seen_edge = frame_edge;
+      fork
+        tx_queue.push_back(make_frame(14, vf, 1, 1'b0, 1'b0, 0));
+        begin
+          cycles(trial / 2);
+          axil_read_raw(ADDR_DROP + 12'(8 * vf), 0, low, response);
+          sample_cycle = read_address_edge + 2;
+        end
+      join
+      if (frame_edge == seen_edge) begin
+        fail($sformatf("VF %0d frame not taken during its drop read", vf));
+      end
+      drop_cycle = frame_edge + 3;
+      reg_read(ADDR_DROP + 12'(8 * vf + 4), high);
+      expected = count + ((sample_cycle > drop_cycle) ? 1 : 0);
+      if (response != OKAY || longint'({high, low}) != expected) begin
+        fail($sformatf("VF %0d drop read seen in cycle %0d, drop without carry in cycle %0d: %0d (%0d), expected %0d",
+                       vf, sample_cycle, drop_cycle, {high, low}, response, expected));
+      end
+      if (sample_cycle == drop_cycle) begin
+        in_drop_cycle++;
+      end
+      drain(2000);
+    end
+    progress($sformatf("drop reads seen in the cycle of a drop without carry %0d times", in_drop_cycle));
+    if (in_drop_cycle == 0) begin
+      fail("the sweep never put a drop counter read on the cycle of a drop");
+    end
+  endtask
+
   // Register indices at or above NUM_VF read 0, ignore writes and alias to no VF
   task automatic high_index_checks();
     logic [31:0] data;
@@ -2152,7 +2626,14 @@ module ulysses_mcr_tb;
     int          ring;
     longint      count;
     logic [127:0] bitmap;
+    longint      decisions;
+    longint      copies_before;
+    longint      drops_before;
+    int          group;
     bring_up();
+
+    progress("credit return sequences around picks");
+    credit_return_sequences();
 
     progress("credit saturation");
     give_credit(3, 300, 0);
@@ -2251,6 +2732,7 @@ module ulysses_mcr_tb;
 
     progress("drop counter reads while a carry is pending");
     pending_read_sweep(DRY_LAST - 1);
+    plain_read_sweep(DRY_LAST - 1);
     drain(4000);
     check_counts("limits traffic");
 
@@ -2312,17 +2794,40 @@ module ulysses_mcr_tb;
       fail("DROP_HI of another VF does not give the latest snapshot");
     end
 
+    // Zero the snapshot with a DROP_LO read above the last VF, then read DROP_HI at a VF and at that index.
+    // No run reaches 2^32 drops, so the snapshot that the read of a VF leaves is zero as well.
+    for (int k = 0; k < 2; k++) begin
+      read_drops(DRY_LAST - 1, count);
+      axil_read_raw(ADDR_DROP + 12'(8 * (NUM_VF + 31 * k)), 0, data, response);
+      if (response != OKAY || data != 32'd0) begin
+        fail($sformatf("DROP_LO of index %0d answered %0d with %h", NUM_VF + 31 * k, response, data));
+      end
+      reg_expect(ADDR_DROP + 12'(8 * (DRY_LAST - 1) + 4), 32'd0);
+      reg_expect(ADDR_DROP + 12'(8 * (NUM_VF + 31 * k) + 4), 32'd0);
+    end
+    progress($sformatf("DROP_LO reads of indices %0d and 127 zero the snapshot", NUM_VF));
+
+    // Rewrite only groups of one VF with one VF, so that every frame's number of decisions stays known
     progress("table writes during traffic");
+    drops_before = 0;
+    for (int v = 0; v < NUM_VF; v++) begin
+      drops_before += decided[v] - copies[v];
+    end
+    copies_before = out_copies;
+    decisions = 0;
     e2e_on = 1'b0;
     for (int i = 0; i < 200; i++) begin
-      tx_queue.push_back(make_frame(urange(14, 400), urange(0, 140), 1, 1'b0, 1'b1, 0));
+      group = urange(0, 140);
+      decisions += $countones(group_mirror[group] & LIVE_VFS);
+      tx_queue.push_back(make_frame(urange(14, 400), group, 1, 1'b0, 1'b1, 0));
     end
     for (int i = 0; i < 20; i++) begin
       write_vf_config(urange(0, NUM_VF - 1), 2'(urange(0, 3)), 16'(rand32()));
-      write_group(urange(0, 127), random_group(1, 1'b0));
+      write_group(urange(0, NUM_VF - 1), random_group(1, 1'b0));
       give_credit(urange(0, NUM_VF - 1), 5, 5);
     end
-    drain(100000);
+    drain_totals(decisions, copies_before, drops_before, 100000);
+    progress($sformatf("%0d decisions seen as copies and counted drops", decisions));
 
     progress("read taken while a write has only its address");
     read_past_open_write();
@@ -2435,6 +2940,102 @@ module ulysses_mcr_tb;
       traffic_burst(20);
       drain(100000);
       check_counts("after both resets");
+    end
+
+    // Start from zero credits, so that every decision drops
+    progress("register reset alone during a drop counter read held by carries");
+    replenish = 1'b0;
+    reset_core_alone(8);
+    wait_init();
+    start_epoch();
+    held_read_register_reset();
+    check_counts("after the held reads");
+  endtask
+
+  // Register reset alone while the core holds a drop counter read, then the read again and the next request
+  // A broadcast whose every VF carries makes the update hold the counter port from cycle e+4 for NUM_VF cycles, so
+  // a read of VF 0 seen from cycle e+6 is held until e+4+NUM_VF. VF 0's drop is the first decision and VF
+  // NUM_VF-1's the last, in cycle e+2+NUM_VF, so both reads after the reset find their counts final.
+  logic   reset_watch = 1'b0;
+  logic   reset_seen = 1'b0;
+  logic   held_at_reset = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (reset_watch && !reset_seen && model.axil_rst) begin
+      reset_seen = 1'b1;
+      held_at_reset = model.access_busy && model.access_wait;
+    end
+  end
+
+  task automatic held_read_register_reset();
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [1:0]  response;
+    longint      seen_edge;
+    longint      first_expected;
+    longint      last_expected;
+    int          held;
+    int          answered;
+    held = 0;
+    answered = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      for (int i = 0; i < 3 - int'((decided[0] - copies[0]) % 4); i++) begin
+        tx_queue.push_back(make_frame(14, GROUP_ALL, 0, 1'b0, 1'b0, 0));
+      end
+      drain(8000);
+      first_expected = decided[0] - copies[0] + 1;
+      last_expected = decided[NUM_VF - 1] - copies[NUM_VF - 1] + 1;
+      seen_edge = frame_edge;
+      tx_queue.push_back(make_frame(14, GROUP_ALL, 0, 1'b0, 1'b0, 0));
+      while (frame_edge == seen_edge) begin
+        @(negedge core_clk);
+      end
+      while (cycle < frame_edge + 6) begin
+        @(negedge core_clk);
+      end
+
+      // Read VF 0 and reset the register logic a sweeping number of cycles later
+      reset_seen = 1'b0;
+      reset_watch = 1'b1;
+      fork
+        begin
+          axil_read_raw(ADDR_DROP, 0, low, response);
+        end
+        begin
+          cycles(9 * trial + trial % 2);
+          pulse_resets(1'b0, 1'b1, 0, 4);
+        end
+      join
+      reset_watch = 1'b0;
+      if (held_at_reset) begin
+        held++;
+      end
+      if (response == OKAY) begin
+        answered++;
+        if (longint'(low) != first_expected) begin
+          fail($sformatf("VF 0 drop read answered before the register reset with %0d, expected %0d", low,
+                         first_expected));
+        end
+      end
+
+      // Read the snapshot, the counter again and right behind it another VF's counter
+      axil_read_raw(ADDR_DROP + 12'd4, 0, high, response);
+      if (response != OKAY || high != 32'd0) begin
+        fail($sformatf("DROP_HI after a register reset reads %h (%0d)", high, response));
+      end
+      axil_read_raw(ADDR_DROP, 0, low, response);
+      reg_read(ADDR_DROP + 12'(8 * (NUM_VF - 1)), high);
+      if (response != OKAY || longint'(low) != first_expected || longint'(high) != last_expected) begin
+        fail($sformatf("after a register reset %0d cycles into a held drop read: VF 0 reads %0d (%0d), VF %0d reads %0d; expected %0d and %0d",
+                       9 * trial + trial % 2, low, response, NUM_VF - 1, high, first_expected, last_expected));
+      end
+      reg_expect(ADDR_DROP + 12'(8 * (NUM_VF - 1) + 4), 32'd0);
+    end
+    drain(8000);
+    progress($sformatf("register reset met a held drop read %0d times, a read answered before it %0d times", held,
+                       answered));
+    if (held == 0 || answered == 0) begin
+      fail("the register resets never met a drop read held by the carries, or none came after its answer");
     end
   endtask
 

@@ -46,9 +46,7 @@ Open:
 - The relinked chains are longer than the stock ones; a nearest-first order within each leaf was tried on the tree and not carried into a routed run (`runs/04-planned-clock-tree.rst`).
 - The ECO revision.
 - Mutants: the default draw is caught in full. Before this revision `--seed 2` left two survivors that no port shows (a lost priority of the pending flag's set over its clear in the drop counters, and the initialization write of row 0 during reset); that draw was not run again.
-- The bench finds the end of traffic by reading the model's state, not the ports.
-- A DROP_LO read of an index at or above NUM_VF sets the DROP_HI snapshot to zero, which no port shows; it is not checked.
-- A repeated drop counter read after a register-only reset could meet the next register request; no run covers it.
+- A DROP_LO read of an index at or above NUM_VF sets the DROP_HI snapshot to zero. The limits run checks DROP_HI after such a read, but no run reaches 2^32 drops on a VF, so the snapshot is zero before the read as well and the check cannot tell a cleared snapshot from a kept one.
 
 ## Using the repository
 
