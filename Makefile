@@ -137,6 +137,82 @@ define own_clock_check
 	if [ $$failed != 0 ]; then echo "$(1): FAIL"; exit 1; fi; echo "$(1): PASS"
 endef
 
+# Views for placing the block on the chip: GDS, abstract, Liberty and SPEF at each corner, netlist and the modes' SDC
+# VIEWS_RESULTS names the routed results (the ECO revision's, for example), VIEWS_REVISION the folder under build/views.
+VIEWS_RESULTS ?= $(RESULTS)
+VIEWS_REVISION ?= $(notdir $(patsubst %/,%,$(VIEWS_RESULTS)))
+VIEWS_DIR = $(CURDIR)/build/views/$(VIEWS_REVISION)
+VIEWS_SIGNOFF ?= $(OWN_SIGNOFF)
+VIEWS_CORNERS = SS TT FF
+VIEWS_THREADS ?= 2
+VIEWS_KIT = make -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+  MCR_ROOT=$(CURDIR) print-WC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-ADDITIONAL_LIBS \
+  print-PLATFORM_DIR print-TECH_LEF | sed -n 's/^\([A-Z_]*\): \(.*\)$$/export \1="\2"/p'
+
+# Each corner's Liberty comes from a session of its own, with only that corner's cells loaded.
+# Sign-off's extraction serves only when sign-off read this very database; otherwise OpenROAD extracts with the
+# platform's one set of rules, for every corner.
+.PHONY: views views-check
+views:
+	@test -n "$(VIEWS_REVISION)" || { echo "views: no revision name"; exit 1; }
+	@rm -rf $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_DIR)/gds $(VIEWS_DIR)/lef $(VIEWS_DIR)/lib $(VIEWS_DIR)/netlist $(VIEWS_DIR)/spef \
+	  $(VIEWS_DIR)/sdc $(VIEWS_DIR)/model_sdc $(VIEWS_DIR)/logs
+	@test -f $(VIEWS_RESULTS)/6_final.odb || { echo "views: $(VIEWS_RESULTS) holds no 6_final.odb"; exit 1; }
+	@echo "views: $(VIEWS_RESULTS) into $(VIEWS_DIR)"
+	@cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/gds/ulysses_mcr.gds
+	@cp $(VIEWS_RESULTS)/6_final.v $(VIEWS_DIR)/netlist/ulysses_mcr.v
+	@cp $(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/shift.sdc $(CURDIR)/constraints/clocks.tcl \
+	  $(CURDIR)/constraints/func_ports.tcl $(VIEWS_DIR)/sdc/
+	@cp $(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/func_ports.tcl $(VIEWS_DIR)/model_sdc/
+	@sed '/set_driving_cell/d' $(CURDIR)/constraints/clocks.tcl > $(VIEWS_DIR)/model_sdc/clocks.tcl
+	@hash=$$(sha256sum $(VIEWS_RESULTS)/6_final.odb | cut -c1-64); \
+	echo "results $(VIEWS_RESULTS)" > $(VIEWS_DIR)/source.txt; echo "odb_sha256 $$hash" >> $(VIEWS_DIR)/source.txt
+	@MCR_ODB=$(VIEWS_RESULTS)/6_final.odb MCR_LEF=$(VIEWS_DIR)/lef/ulysses_mcr.lef openroad -no_splash -threads 1 -exit \
+	  $(CURDIR)/scripts/write_abstract.tcl > $(VIEWS_DIR)/logs/abstract.log 2>&1 || { tail -3 $(VIEWS_DIR)/logs/abstract.log; exit 1; }; \
+	grep "^write_abstract:" $(VIEWS_DIR)/logs/abstract.log
+	@eval "$$($(VIEWS_KIT))"; hash=$$(sed -n 's/^odb_sha256 //p' $(VIEWS_DIR)/source.txt); \
+	for corner in $(VIEWS_CORNERS); do \
+	  case $$corner in SS) libs=$$WC_NLDM_LIB_FILES;; FF) libs=$$BC_NLDM_LIB_FILES;; *) libs=$$TC_NLDM_LIB_FILES;; esac; \
+	  spef=$(VIEWS_SIGNOFF)/parasitics/$$corner.spef; rules=; \
+	  if [ -f $$spef ] && grep -q $$hash $(VIEWS_SIGNOFF)/report.json 2>/dev/null; then \
+	    echo "views: $$corner parasitics from sign-off, $$spef"; cp $$spef $(VIEWS_DIR)/spef/ulysses_mcr_$$corner.spef; \
+	  else \
+	    echo "views: $$corner has no sign-off extraction of this database, extracting with $$PLATFORM_DIR/rcx_patterns.rules"; \
+	    rules=$$PLATFORM_DIR/rcx_patterns.rules; \
+	  fi; \
+	  log=$(VIEWS_DIR)/logs/views_$$corner.log; \
+	  MCR_ROOT=$(CURDIR) MCR_CORNER=$$corner MCR_VIEWS_DIR=$(VIEWS_DIR) MCR_ODB=$(VIEWS_RESULTS)/6_final.odb \
+	    MCR_MODEL_SDC=$(VIEWS_DIR)/model_sdc/func.sdc MCR_SPEF=$(VIEWS_DIR)/spef/ulysses_mcr_$$corner.spef MCR_RCX_RULES=$$rules \
+	    MCR_LIBS="$$libs $$ADDITIONAL_LIBS" openroad -no_splash -threads $(VIEWS_THREADS) -exit \
+	    $(CURDIR)/scripts/write_views.tcl > $$log 2>&1 || { grep -E "ERROR|Error" $$log | head -3; echo "views: $$corner failed, log $$log"; exit 1; }; \
+	  grep "^write_views:" $$log; \
+	done
+	@echo "views: done, $(VIEWS_DIR)"
+
+# Read-back of the abstract and each corner's Liberty in a wrapper that places the block as a macro, with the
+# port slacks compared with sign-off's flat figures of the same database
+# Seen to fail on a copy of the r14 views with the slow corner's Liberty cut off halfway (STA-1866), one input's
+# setup arc 40 ps easier at the typical corner (72.7 ps from sign-off, 40.1 from the median) and no fast Liberty.
+VIEWS_CHECK_DIR ?= $(VIEWS_DIR)/check
+views-check:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@hash=$$(sed -n 's/^odb_sha256 //p' $(VIEWS_DIR)/source.txt 2>/dev/null); \
+	if [ -z "$$hash" ] || ! grep -q "$$hash" $(VIEWS_SIGNOFF)/report.json 2>/dev/null; then \
+	  echo "views-check: FAIL sign-off in $(VIEWS_SIGNOFF) did not read the database of $(VIEWS_DIR)"; exit 1; fi
+	@eval "$$($(VIEWS_KIT))"; failed=; \
+	for corner in $(VIEWS_CORNERS); do \
+	  case $$corner in SS) libs=$$WC_NLDM_LIB_FILES;; FF) libs=$$BC_NLDM_LIB_FILES;; *) libs=$$TC_NLDM_LIB_FILES;; esac; \
+	  log=$(VIEWS_CHECK_DIR)/views_check_$$corner.log; \
+	  echo "views-check: $$corner, log $$log"; \
+	  MCR_CORNER=$$corner MCR_VIEWS_DIR=$(VIEWS_DIR) MCR_CHECK_DIR=$(VIEWS_CHECK_DIR) MCR_TECH_LEF=$$TECH_LEF \
+	    MCR_SIGNOFF_TSV=$(VIEWS_SIGNOFF)/timing/func/$$corner/sta.tsv \
+	    MCR_LIBS="$$(echo $$libs | tr ' ' '\n' | grep INVBUF_LVT)" openroad -no_splash -threads 1 -exit \
+	    $(CURDIR)/scripts/views_check.tcl > $$log 2>&1 || { failed="$$failed $$corner"; grep -m3 "^\[ERROR" $$log; }; \
+	  grep "^views_check:" $$log || echo "views-check: $$corner wrote no result"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views-check: FAIL at$$failed"; exit 1; fi; echo "views-check: PASS"
+
 .PHONY: signoff signoff-own $(OWN_CHECKS) prove-credit-bank
 
 # Credit bank against its frozen revision, unbounded (PDR), at four VFs
@@ -235,3 +311,23 @@ signoff: final
 	command=$$(cat $(OWN_DIR)/signoff.status 2>/dev/null || echo 1); \
 	echo "signoff: sign-off command exit $$command, project checks exit $$own"; \
 	[ "$$command" = 0 ] && [ $$own = 0 ]
+
+# Sources of the loopback ECO: a copy of the base sources with eco/*.patch applied, which fails on any hunk
+# that does not apply exactly, and a design description that points the bench at the copy.
+# Run the patched bench with: signoff run signoff/ulysses_mcr.toml -D design=build/eco/design.json --only bench
+# The description can hold twelve runs, so the patched one runs test=loopback in place of random seed 4.
+ECO_SRC = build/eco/src
+ECO_PATCHES = doc rtl model tb design
+
+.PHONY: eco-src
+eco-src:
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r rtl model tb doc design.json $(ECO_SRC)/
+	@set -e; for name in $(ECO_PATCHES); do \
+	  echo "eco-src: applying eco/$$name.patch"; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/eco/$$name.patch \
+	    || { echo "eco-src: eco/$$name.patch does not apply"; exit 1; }; \
+	done
+	sed -E 's#"(rtl|model|tb|doc)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json > build/eco/design.json
+	@echo "eco-src: sources in $(ECO_SRC), design description build/eco/design.json"

@@ -1,0 +1,323 @@
+Ulysses-MCR integration guide
+=============================
+
+Ulysses-MCR is one flat ASAP7 block with 12 SRAM macros, and the chip holds two
+instances of it, one for each 200 Gb/s port. This guide is for you if you place
+those instances, route to them and time them at the top. Every figure comes
+from run r14 (routed layout before the ECO stage) unless a row names another
+run. The ports and registers themselves are given in the Ulysses-MCR interface
+document.
+
+Views
+-----
+
+``make views`` writes the views of one routed revision into
+``build/views/REVISION``. ``VIEWS_RESULTS`` names the routed results (the base
+variant's by default) and ``VIEWS_REVISION`` the folder. The r14 views were
+made with ``VIEWS_RESULTS`` on r14's routed results and ``VIEWS_REVISION=r14``.
+
+==================================  ===============================================
+File                                Content
+==================================  ===============================================
+gds/ulysses_mcr.gds                 the layout, a copy of the flow's final GDS
+lef/ulysses_mcr.lef                 abstract from ``write_abstract_lef
+                                    -bloat_occupied_layers``
+lib/ulysses_mcr_SS.lib, _TT, _FF    timing model of the functional mode at each
+                                    corner
+lib/latency_SS.tcl, _TT, _FF        mean insertion delay of each clock
+netlist/ulysses_mcr.v               the final netlist
+spef/ulysses_mcr_SS.spef, _TT, _FF  parasitics at each corner
+sdc/func.sdc, sdc/shift.sdc         the block's constraints of each mode, with the
+                                    files they source
+==================================  ===============================================
+
+Each Liberty file was written in an OpenROAD session of its own with only that
+corner's cells loaded, from the functional constraints without
+``set_driving_cell``. A driving cell on the clock port would otherwise enter
+every arc. For r14 the parasitics are sign-off's own extraction of the same
+database. For a database that sign-off has not read, the target extracts with
+the platform's rules instead, which are one set for all three corners.
+
+``make views-check`` reads the abstract and each Liberty file back into
+OpenROAD, in a wrapper that places the block as a macro with its clocks on the
+wrapper's ports, and compares every port's slack with sign-off's flat figures
+(section Timing from the views). It also reads ``flat/inputs_*.tsv``, the
+flat slack of every input from the session that wrote the Liberty file, and
+``sdc/model_*.sdc``, the constraints as that session read them.
+
+Outline and layers
+------------------
+
+The die is 293.76 x 146.88 um in the abstract's origin and orientation, and the
+core inside it is 285.12 x 142.56 um. Every signal pin sits on the die edge.
+
+===============  ==========  =====  =========================================
+Interface        Edge        Layer  Span along the edge (um)
+===============  ==========  =====  =========================================
+s_axis_*         west        M4     y 50.1 to 107.2
+m_axis_*         east        M4     y 39.8 to 96.7
+cr_*             north       M5     x 145.9 to 147.8
+s_axil_*         south       M5     x 5.0 to 40.0
+scan_*           south       M5     x 5.4 to 30.3
+clocks, resets   south       M5     x 3.66 (axil_clk), 3.76 (core_rst_n),
+                                    3.85 (core_clk), 3.95 (axil_rst_n)
+===============  ==========  =====  =========================================
+
+The abstract blocks every layer from M1 to M9 over the whole outline, because
+the block routes its signals on M2 to M7 and carries its grid on M5, M8 and M9.
+You may route nothing of your own over the block, on any layer. Bring each wire
+to its pin from outside the outline. If you mirror the second instance about
+its vertical axis, its s_axis_* pins face east and its m_axis_* pins west.
+Keep each instance's origin on the pitch of your M8 and M9 straps, so that the
+block's straps line up with yours (section Power).
+
+Ports and budgets
+-----------------
+
+Every budget is the time outside the block, counted from the clock edge as the
+block's registers see it: the edge at the block's clock pin plus the mean
+insertion delay of that clock (section Clocks). An input must arrive within its
+budget after that edge and must not change before it (every minimum is 0). An
+output changes no earlier than that edge and is stable at its pin the budget
+ahead of the next one, so your capturing path may take the whole budget. The
+right-hand columns give the block's worst slack at its ports in sign-off of
+r14, setup at the slow corner and hold at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 14 20 20
+
+   * - Interface
+     - Clock
+     - Budget (ps)
+     - Left inside (ps)
+     - Setup slack SS, in / out (ps)
+     - Hold slack FF, in / out (ps)
+   * - s_axis_* (ingress)
+     - core_clk
+     - 400
+     - 543
+     - 71.1 / 337.8
+     - 19.9 / 74.4
+   * - m_axis_* (egress)
+     - core_clk
+     - 450
+     - 493
+     - 112.9 / 270.4
+     - 26.9 / 42.6
+   * - cr_* (credit return)
+     - core_clk
+     - 500
+     - 443
+     - 146.3 / 264.7
+     - 20.9 / 56.8
+   * - s_axil_* (registers)
+     - axil_clk
+     - 750
+     - 1,136
+     - 726.0 / 796.9
+     - 8.4 / 44.5
+   * - core_rst_n
+     - core_clk
+     - 400
+     - 543
+     - 338.5
+     - 20.7
+   * - axil_rst_n
+     - axil_clk
+     - 400
+     - 1,486
+     - 1,256.5
+     - 30.6
+   * - scan_en, scan_in[14:0], scan_out[14:0]
+     - core_clk
+     - 400 in, 450 out
+     - 543 / 493
+     - 221.2 / 80.0
+     - 19.1 / 85.1
+   * - scan_in[15], scan_out[15]
+     - axil_clk
+     - 400 in, 450 out
+     - 1,486 / 1,436
+     - with the row above
+     - with the row above
+
+Sign-off drove every input with a BUFx4_ASAP7_75t_L and loaded every output
+with 5 fF, so your drivers should be at least that strong and your loads no
+larger. The input setup and hold figures are those of the worst endpoint whose
+worst path starts at the port. In the functional mode scan_en is held at 0,
+and in the shift mode every port has a budget of 4,000 ps of the 10 ns period.
+
+Clocks
+------
+
+Both clocks enter at the south-west corner. axil_clk is core_clk divided by
+two at the top, and the block expects the two rising edges to arrive together
+at its clock pins. The paths between the two clocks are timed as ordinary
+paths, without synchronizers, so the skew between the two pins is limited by
+their worst crossing slacks in sign-off of r14:
+
+=======  =================  ================  =================  ================
+Corner   axil to core,      axil to core,     core to axil,      core to axil,
+         setup (ps)         hold (ps)         setup (ps)         hold (ps)
+=======  =================  ================  =================  ================
+SS       4.3                94.5              225.9              31.1
+TT       280.4              51.0              418.7              19.9
+FF       420.0              20.1              497.5              9.5
+=======  =================  ================  =================  ================
+
+A late axil_clk eats into the axil-to-core setup and the core-to-axil hold, and
+an early one into the other two. axil_clk must therefore arrive at its pin no
+more than 4.3 ps after core_clk (slow corner, the setup path from
+``u_regs.gt_reg_group[3]`` to ``u_regs.core_result[6]``) and no more than
+20.1 ps before it (fast corner, the hold path into the group table macro). The
+slow corner's bound is the tighter, so match the divider's clock-to-output in
+your axil_clk tree at that corner. These figures are sign-off's, from the
+registers' and macros' endpoints and from the setup report for the clock gates.
+
+Balance your clock tree to the block's mean insertion delay (r14), which is
+also the point from which the port budgets count. The latest sink lies 27 to
+40 ps later.
+
+=======  ====================  ====================  ===================  ===================
+Corner   core_clk mean (ps)    axil_clk mean (ps)    core_clk latest      axil_clk latest
+                                                     (ps)                 (ps)
+=======  ====================  ====================  ===================  ===================
+SS       261.8                 263.8                 301.4                296.9
+TT       209.6                 206.7                 240.6                231.3
+FF       182.5                 176.7                 209.8                197.2
+=======  ====================  ====================  ===================  ===================
+
+The mean figures are sign-off's reference arrivals and the views' own
+(``lib/latency_*.tcl``), measured from the clock port driven by a BUFx4. The
+latest ones are from the project's insertion-delay check and include the
+macros' clock pins.
+
+For scan shift you drive the same undivided 100 MHz clock on both clock pins,
+with the divider bypassed, and scan_en high. Setup then has more than 5.5 ns of
+slack (sign-off, slow corner), and only the hold bounds apply: axil_clk at most
+9.5 ps after core_clk and at most 20.1 ps before it.
+
+Timing from the views
+---------------------
+
+Each model holds the block's clock tree inside its arcs. The setup and hold
+arcs of an input already count the insertion delay to the capturing register,
+and each output's arc runs from the clock pin, so you time the ports against
+the block's clock pins with no latency of your own for the block.
+
+The models carry no on-chip variation of the block's inside, because
+``write_timing_model`` sets the derates aside. With 5% derates at the top, the
+read-back check gives these differences from sign-off's flat figures (views
+minus sign-off, median over the ports of each kind, r14 views against r14
+sign-off):
+
+=======  ===============  ==============  ================  ===============
+Corner   Input setup      Input hold      Output setup      Output hold
+=======  ===============  ==============  ================  ===============
+SS       +41.8 ps         +41.4 ps        -30.0 ps          +7.0 ps
+TT       +32.6 ps         +32.3 ps        -22.8 ps          +3.5 ps
+FF       +26.8 ps         +26.9 ps        -17.8 ps          +2.3 ps
+=======  ===============  ==============  ================  ===============
+
+The inputs read better from the views than in sign-off by about a sixth of the
+insertion delay, because the derates on the block's clock tree, on its input
+logic and on the reference register are missing. Keep that much margin at the
+block's inputs at each corner. At the fast corner the views show 31.9 ps of
+hold at the inputs where sign-off has 8.4 ps, so keep at least that difference
+in hand when you repair hold at the top. The outputs read worse for setup,
+which is safe. For hold they read up to 11 ps better at the slow corner and up
+to 4 ps better at the fast corner, because each output arc is the latest
+clock-to-output.
+
+The views do not model the block's internal paths (its setup miss of 16.1 ps at
+the slow corner stays in the block), crosstalk, the on-chip variation and
+reconvergence credit of the block's clock tree, the effect of your input slew
+on the block's first stage (the input checks are single values), the earliest
+clock-to-output (each output arc is the latest), the shift mode or power.
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clocks, and each
+passes two registers before it acts.
+
+===========  =========================  ======================================
+Reset        Minimum length             Note
+===========  =========================  ======================================
+core_rst_n   8 core_clk cycles          clears the core, after which the core
+                                        writes NUM_VF (96) counter rows before
+                                        it takes traffic
+axil_rst_n   4 axil_clk cycles          clears the AXI4-Lite slave and the
+                                        register file
+===========  =========================  ======================================
+
+The two resets are independent, and you can assert and release them in any
+order. After core_rst_n is released, the core clears one drop counter row a
+cycle, and ``s_axis_tready`` and ``cr_ready`` first rise in the cycle after
+STATUS.INIT_DONE is set. A register access that needs the core answers SLVERR
+while the core is in reset or initializing, so software should poll
+STATUS.INIT_DONE before it writes the group table or the VF configuration.
+
+Scan
+----
+
+The block has 16 chains of SDFH scan flops, each in one clock domain. Each
+chain starts at ``scan_in[k]`` and ends at ``scan_out[k]``. The SDFHx1 has only
+an inverted output, so some chains invert.
+
+=======  ==========  ======================  ===============
+Chains   Clock       Flops each              Inverting
+=======  ==========  ======================  ===============
+0 to 14  core_clk    818, or 819 in chains   4, 9 and 14
+                     4, 9 and 14
+15       axil_clk    281                     yes
+=======  ==========  ======================  ===============
+
+These lengths are from the project's scan check on r14. A full load takes 819
+shift cycles. The ECO revision's extra flop and the chain that it joins will
+be given here once that revision is built.
+
+Power
+-----
+
+The block's supply pins are its own straps on M8 and M9, each 1.6 um wide with
+the VSS strap 2 um beside the VDD strap of its pair.
+
+=====  ==========  =====  =====  ================  ====================
+Layer  Direction   Rail   Count  Centres (um)      Extent (um)
+=====  ==========  =====  =====  ================  ====================
+M9     vertical    VSS    24     x = 7.32 + 12k    y 2.151 to 144.729
+M9     vertical    VDD    24     x = 9.32 + 12k    y 2.151 to 144.729
+M8     horizontal  VSS    12     y = 5.16 + 12k    x 4.32 to 289.44
+M8     horizontal  VDD    12     y = 7.16 + 12k    x 4.32 to 289.44
+=====  ==========  =====  =====  ================  ====================
+
+Your grid must feed every one of the 24 M9 straps of each rail, at the block's
+12 um pitch, either from above or by continuing your M9 straps onto them
+across the north and south edges. The block's M8 straps are joined to its M9
+straps inside the block and need no feed of their own.
+
+Sign-off of r14 measured a static drop of 1.78% on VDD (12.5 mV) and 1.85% on
+VSS (12.9 mV) at the typical corner's 0.7 V. That figure assumes an ideal
+supply at each of the 24 M9 straps of each rail, with each 256x128 macro
+counted at 4 mW and each smaller macro at 1.5 mW. Of the 3% per rail that the
+specification allows, the block alone uses 59% on VDD and 62% on VSS. If the
+chip keeps the same 3% from bump to cell, your grid may drop no more than 1.2%
+(8.5 mV) on VDD and 1.15% (8.1 mV) on VSS up to the block's M9 straps, and
+evenly across them.
+
+Revisions
+---------
+
+==========  ==================================  =================================
+Revision    Content                             Views
+==========  ==================================  =================================
+r14         base revision, routed layout        ``build/views/r14``
+            before the ECO stage
+ECO         adds CONTROL bit 0                  to be built with ``make views``
+            (LOOPBACK_SUPPRESS)                 on the ECO stage's results
+==========  ==================================  =================================
+
+The differences between the two revisions at the ports, the clocks and the
+grid will be listed here once the ECO revision is built.

@@ -1,0 +1,302 @@
+--- a/tb/ulysses_mcr_tb.sv
++++ b/tb/ulysses_mcr_tb.sv
+@@ -2738,6 +2738,8 @@
+ 
+     progress("register map edges");
+     reg_write(ADDR_CONTROL, 32'h1);
++    reg_expect(ADDR_CONTROL, 32'h1);
++    reg_write(ADDR_CONTROL, 32'h0);
+     reg_expect(ADDR_CONTROL, 32'h0);
+     reg_write(ADDR_GT_INDEX, 32'h5A);
+     axil_write_raw(ADDR_GT_INDEX, 32'h33, 4'h7, 0, response);
+@@ -3159,6 +3161,282 @@
+     check_counts("after the sweep");
+   endtask
+ 
++  // Loopback suppression run
++  localparam int GROUP_LOOP = 210;
++  localparam int GROUP_LOOP_DRY = 211;
++
++  logic   loopback_on = 1'b0;
++  logic   response_high = 1'b0;
++  longint response_cycle = 0;
++
++  // Note the cycle in which each write response rises
++  always @(negedge core_clk) begin
++    if (dut_s_axil_bvalid && !response_high) begin
++      response_cycle = cycle;
++    end
++    response_high = dut_s_axil_bvalid;
++  end
++
++  // Count the stalls of the model's loop with a suppressed source VF next
++  int source_stalls = 0;
++
++  always @(negedge core_clk) begin
++    logic found;
++    found = 1'b0;
++    if (loopback_on && model.loop_valid && model.copy_full && model.loop_lb) begin
++      for (int v = 0; v < NUM_VF; v++) begin
++        if (model.loop_mask[v] && !found) begin
++          found = 1'b1;
++          source_stalls += int'(v == int'(model.loop_src));
++        end
++      end
++    end
++  end
++
++  function automatic logic suppressed(input frame_t frame);
++    return loopback_on && frame.lb && int'(frame.src) < NUM_VF && group_mirror[frame.group][frame.src];
++  endfunction
++
++  function automatic longint credit_left(input int vf);
++    longint queue;
++    longint ring;
++    queue = returned_queue[vf] - copies[vf];
++    ring = returned_ring[vf] - copies[vf];
++    return (queue < ring) ? queue : ring;
++  endfunction
++
++  task automatic set_loopback(input logic on);
++    reg_write(ADDR_CONTROL, {31'd0, on});
++    loopback_on = on;
++  endtask
++
++  // Send frames of one kind, then check every member's copies and the source VF's drops and credits
++  task automatic loopback_case(input string label, input int group, input int src, input logic lb, input int count);
++    frame_t frame;
++    logic   quiet;
++    logic   member;
++    longint copies_before [NUM_VF];
++    int     expect_copies [NUM_VF];
++    longint drops_before;
++    longint drops_after;
++    int     queue_before;
++    int     ring_before;
++    int     queue_after;
++    int     ring_after;
++    int     source_copies;
++    string  outcome;
++    frame = '0;
++    frame.group = 8'(group);
++    frame.src = 7'(src);
++    frame.lb = lb;
++    quiet = suppressed(frame);
++    member = src < NUM_VF && group_mirror[group][src];
++    for (int v = 0; v < NUM_VF; v++) begin
++      copies_before[v] = copies[v];
++      expect_copies[v] = 0;
++      if (group_mirror[group][v] && !(quiet && v == src) && credit_left(v) > 0) begin
++        expect_copies[v] = count;
++        if (credit_left(v) < count) begin
++          fail($sformatf("%s: VF %0d has credit for %0d of %0d copies", label, v, credit_left(v), count));
++        end
++      end
++    end
++    read_drops(src, drops_before);
++    read_credits(src, queue_before, ring_before);
++    for (int i = 0; i < count; i++) begin
++      tx_queue.push_back(make_frame(urange(14, 200), group, src, lb, chance(40), 0));
++      if (quiet) begin
++        decided[src]--;
++      end
++    end
++    drain(40000);
++    for (int v = 0; v < NUM_VF; v++) begin
++      if (copies[v] - copies_before[v] != longint'(expect_copies[v])) begin
++        fail($sformatf("%s: VF %0d got %0d copies of %0d frames, expected %0d", label, v, copies[v] - copies_before[v],
++                       count, expect_copies[v]));
++      end
++    end
++    read_drops(src, drops_after);
++    read_credits(src, queue_after, ring_after);
++    source_copies = (src < NUM_VF) ? expect_copies[src] : 0;
++    if (drops_after - drops_before != ((member && !quiet && source_copies == 0) ? count : 0)) begin
++      fail($sformatf("%s: source VF %0d counted %0d drops", label, src, drops_after - drops_before));
++    end
++    if (queue_before - queue_after != source_copies || ring_before - ring_after != source_copies) begin
++      fail($sformatf("%s: source VF %0d credits went from %0d/%0d to %0d/%0d", label, src, queue_before, ring_before,
++                     queue_after, ring_after));
++    end
++    outcome = quiet ? "suppressed" : member ? "decided as usual" : "not decided";
++    progress($sformatf("%s: %0d frames, source VF %0d %s", label, count, src, outcome));
++  endtask
++
++  // Write CONTROL while a broadcast walks the group, and hold the outcome to the response cycle
++  task automatic loopback_write_sweep(input logic value);
++    longint copies_before;
++    longint start;
++    longint picked;
++    longint lead;
++    logic   quiet;
++    int     centre;
++    int     at_edge;
++    int     before_edge;
++    at_edge = 0;
++    before_edge = 0;
++    centre = -1;
++    pick_watch = 1'b1;
++    for (int src = 60; src <= 61; src++) begin
++      for (int step = 0; step < 8; step++) begin
++        set_loopback(!value);
++        copies_before = copies[src];
++        tx_queue.push_back(make_frame(60, GROUP_ALL, src, 1'b1, 1'b0, 0));
++        while (!source_take) begin
++          @(negedge core_clk);
++        end
++        start = cycle;
++        cycles((centre < 0) ? 0 : centre + step - 4);
++        reg_write(ADDR_CONTROL, {31'd0, value});
++        loopback_on = value;
++        drain(20000);
++        picked = pick_cycle[src];
++        lead = picked - response_cycle;
++        // Aim the later writes at the pick from the first one's timing
++        if (centre < 0) begin
++          centre = int'(picked - start) - int'(response_cycle - start);
++        end
++        quiet = value ? (lead >= 0) : (lead < 0);
++        if ((copies[src] == copies_before) != quiet) begin
++          fail($sformatf("CONTROL write of %0d with its response %0d cycles before the pick of VF %0d: %s", value,
++                         lead, src, quiet ? "copy not suppressed" : "copy suppressed"));
++        end
++        if (quiet) begin
++          decided[src]--;
++        end
++        at_edge += int'(lead == 0);
++        before_edge += int'(lead == -1);
++      end
++    end
++    pick_watch = 1'b0;
++    if (at_edge == 0 || before_edge == 0) begin
++      fail($sformatf("CONTROL write sweep met the pick %0d times in its response cycle and %0d times one cycle before",
++                     at_edge, before_edge));
++    end
++    progress($sformatf("CONTROL write of %0d during a broadcast: %0d picks in the response cycle, %0d one cycle before",
++                       value, at_edge, before_edge));
++  endtask
++
++  task automatic run_loopback();
++    logic [127:0] bitmap;
++    logic [1:0]   response;
++    int           quiet_frames;
++    bring_up();
++
++    progress("CONTROL read-back");
++    reg_expect(ADDR_CONTROL, 32'h0);
++    reg_write(ADDR_CONTROL, 32'h1);
++    reg_expect(ADDR_CONTROL, 32'h1);
++    reg_write(ADDR_CONTROL, 32'hFFFF_FFFE);
++    reg_expect(ADDR_CONTROL, 32'h0);
++    reg_write(ADDR_CONTROL, 32'hFFFF_FFFF);
++    reg_expect(ADDR_CONTROL + 12'd2, 32'h1);
++    axil_write_raw(ADDR_CONTROL, 32'h0, 4'h1, 0, response);
++    if (response != SLVERR) begin
++      fail("CONTROL write with wstrb 0001 did not answer SLVERR");
++    end
++    reg_expect(ADDR_CONTROL, 32'h1);
++    set_loopback(1'b0);
++    reg_expect(ADDR_CONTROL, 32'h0);
++
++    bitmap = '0;
++    bitmap[2] = 1'b1;
++    bitmap[5] = 1'b1;
++    bitmap[9] = 1'b1;
++    write_group(GROUP_LOOP, bitmap);
++    bitmap = '0;
++    bitmap[1] = 1'b1;
++    bitmap[DRY_FIRST + 1] = 1'b1;
++    bitmap[20] = 1'b1;
++    write_group(GROUP_LOOP_DRY, bitmap);
++    grant_all(120, 120, DRY_FIRST, DRY_LAST);
++
++    progress("loopback frames with the bit clear, then flag clear with the bit set");
++    loopback_case("bit clear", GROUP_LOOP, 5, 1'b1, 4);
++    loopback_case("bit clear, source without credit", GROUP_LOOP_DRY, DRY_FIRST + 1, 1'b1, 4);
++    set_loopback(1'b1);
++    loopback_case("flag clear", GROUP_LOOP, 5, 1'b0, 4);
++
++    progress("loopback frames with the bit set");
++    loopback_case("source in the middle", GROUP_LOOP, 5, 1'b1, 4);
++    loopback_case("source first", GROUP_LOOP, 2, 1'b1, 4);
++    loopback_case("source last", GROUP_LOOP, 9, 1'b1, 20);
++    loopback_case("source not in the group", GROUP_LOOP, 4, 1'b1, 4);
++    loopback_case("source VF 96", GROUP_ENDS, NUM_VF, 1'b1, 4);
++    loopback_case("source VF 127", GROUP_ENDS, 127, 1'b1, 4);
++    loopback_case("source the only member", 7, 7, 1'b1, 20);
++    loopback_case("source without credit", GROUP_LOOP_DRY, DRY_FIRST + 1, 1'b1, 4);
++    loopback_case("source in a broadcast", GROUP_ALL, 50, 1'b1, 2);
++    loopback_case("source dry in a broadcast", GROUP_ALL, DRY_LAST, 1'b1, 2);
++    loopback_case("one member after suppressed frames", 7, 3, 1'b1, 2);
++    check_counts("loopback cases");
++
++    progress("CONTROL written in mid-frame");
++    loopback_write_sweep(1'b1);
++    loopback_write_sweep(1'b0);
++    check_counts("mid-frame writes");
++
++    progress("core reset alone keeps CONTROL");
++    set_loopback(1'b1);
++    reset_core_alone(8);
++    restart_after_core_reset();
++    reg_expect(ADDR_CONTROL, 32'h1);
++    loopback_case("after core reset", GROUP_LOOP, 5, 1'b1, 4);
++
++    progress("register reset clears CONTROL");
++    pulse_resets(1'b0, 1'b1, 0, 4);
++    loopback_on = 1'b0;
++    reg_expect(ADDR_CONTROL, 32'h0);
++    loopback_case("after register reset", GROUP_LOOP, 5, 1'b1, 2);
++    check_counts("after the resets");
++
++    progress("random traffic with the bit set");
++    set_loopback(1'b1);
++    replenish = 1'b1;
++    sink_ready_pct = 60;
++    source_stalls = 0;
++    quiet_frames = 0;
++    for (int i = 0; i < 400; i++) begin
++      frame_t frame;
++      int     length;
++      int     group;
++      int     src;
++      length = mix_length();
++      group = mix_group(length, 30);
++      src = urange(0, NUM_VF - 1);
++      // Take a member of the group as the source for half the frames
++      if (chance(50)) begin
++        for (int tries = 0; tries < 200 && !group_mirror[group][src]; tries++) begin
++          src = urange(0, NUM_VF - 1);
++        end
++      end
++      if (chance(5)) begin
++        src = urange(NUM_VF, 127);
++      end
++      frame = make_frame(length, group, src, chance(60), chance(40), chance(50) ? 0 : urange(0, 20));
++      if (suppressed(frame)) begin
++        decided[src]--;
++        quiet_frames++;
++      end
++      tx_queue.push_back(frame);
++    end
++    drain(400000);
++    sink_ready_pct = 100;
++    progress($sformatf("random traffic: %0d of 400 frames have their source copy suppressed, %0d stalls before one",
++                       quiet_frames, source_stalls));
++    if (source_stalls == 0) begin
++      fail("random traffic never stalled the loop with a suppressed source VF next");
++    end
++    check_counts("random traffic");
++  endtask
++
+   // Main program
+   initial begin
+     void'($value$plusargs("test=%s", test_name));
+@@ -3182,6 +3460,7 @@
+       "limits": run_limits();
+       "resets": run_resets();
+       "reset_sweep": run_reset_sweep();
++      "loopback": run_loopback();
+       default: fail($sformatf("unknown test %s", test_name));
+     endcase
+     cycles(20);
