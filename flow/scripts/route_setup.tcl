@@ -26,6 +26,7 @@ foreach net [[ord::get_db_block] getNets] {
 source $::env(MCR_FLOW_DIR)/scripts/wire_rc.tcl
 mcr_global_route_rc
 
-# Repair after global routing aims 25 ps past zero: run r9 lost 30 ps of setup from global to detailed routing
-# (-116.1 ps to -145.8 ps at the slow corner). The placement and tree stages keep a margin of zero.
-set ::env(SETUP_SLACK_MARGIN) 25
+# Repair after global routing aims 55 ps past zero. Run r14's worst path lost 52.5 ps from the scaled global-route
+# estimate to the extraction (+36.5 to -16.1 ps), mostly as coupling on its long fan-out nets, which the estimate's
+# one capacitance per layer leaves out. The placement and tree stages keep a margin of zero.
+set ::env(SETUP_SLACK_MARGIN) 55
