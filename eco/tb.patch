@@ -1,6 +1,43 @@
 --- a/tb/ulysses_mcr_tb.sv
 +++ b/tb/ulysses_mcr_tb.sv
-@@ -2738,6 +2738,8 @@
+@@ -403,6 +403,7 @@
+   logic   e2e_on = 1'b0;
+   frame_t sent [int];
+   longint decided [NUM_VF];
++  longint suppressions [NUM_VF];
+   longint copies [NUM_VF];
+   longint returned_queue [NUM_VF];
+   longint returned_ring [NUM_VF];
+@@ -413,10 +414,14 @@
+   longint copies_checked = 0;
+   longint frames_accepted = 0;
+ 
++  // CONTROL bit 0 as the bench last wrote it, in force for every decision while no write is in flight
++  logic   loopback_on = 1'b0;
++
+   function automatic void clear_scoreboard();
+     sent.delete();
+     for (int v = 0; v < NUM_VF; v++) begin
+       decided[v] = 0;
++      suppressions[v] = 0;
+       copies[v] = 0;
+       returned_queue[v] = 0;
+       returned_ring[v] = 0;
+@@ -458,7 +463,12 @@
+     bitmap = group_mirror[frame.group];
+     for (int v = 0; v < NUM_VF; v++) begin
+       if (bitmap[v]) begin
+-        decided[v]++;
++        // Keep a suppressed decision out of the VF's balance, since it shows neither a copy nor a drop
++        if (loopback_on && frame.lb && v == int'(frame.src)) begin
++          suppressions[v]++;
++        end else begin
++          decided[v]++;
++        end
+       end
+     end
+   endfunction
+@@ -2738,6 +2748,8 @@
  
      progress("register map edges");
      reg_write(ADDR_CONTROL, 32'h1);
@@ -9,15 +46,15 @@
      reg_expect(ADDR_CONTROL, 32'h0);
      reg_write(ADDR_GT_INDEX, 32'h5A);
      axil_write_raw(ADDR_GT_INDEX, 32'h33, 4'h7, 0, response);
-@@ -3159,6 +3161,282 @@
+@@ -3159,6 +3171,327 @@
      check_counts("after the sweep");
    endtask
  
 +  // Loopback suppression run
 +  localparam int GROUP_LOOP = 210;
 +  localparam int GROUP_LOOP_DRY = 211;
++  localparam int GROUP_LOOP_WRITE = 212;
 +
-+  logic   loopback_on = 1'b0;
 +  logic   response_high = 1'b0;
 +  longint response_cycle = 0;
 +
@@ -45,7 +82,7 @@
 +    end
 +  end
 +
-+  function automatic logic suppressed(input frame_t frame);
++  function automatic logic source_suppressed(input frame_t frame);
 +    return loopback_on && frame.lb && int'(frame.src) < NUM_VF && group_mirror[frame.group][frame.src];
 +  endfunction
 +
@@ -57,7 +94,20 @@
 +    return (queue < ring) ? queue : ring;
 +  endfunction
 +
++  function automatic longint total_suppressions();
++    longint total;
++    total = 0;
++    for (int v = 0; v < NUM_VF; v++) begin
++      total += suppressions[v];
++    end
++    return total;
++  endfunction
++
++  // Write CONTROL between frames only, because the scoreboard gives each frame the value held at its acceptance
 +  task automatic set_loopback(input logic on);
++    if (tx_queue.size() > 0 || source_active) begin
++      fail("CONTROL written while frames are still being sent");
++    end
 +    reg_write(ADDR_CONTROL, {31'd0, on});
 +    loopback_on = on;
 +  endtask
@@ -81,7 +131,7 @@
 +    frame.group = 8'(group);
 +    frame.src = 7'(src);
 +    frame.lb = lb;
-+    quiet = suppressed(frame);
++    quiet = source_suppressed(frame);
 +    member = src < NUM_VF && group_mirror[group][src];
 +    for (int v = 0; v < NUM_VF; v++) begin
 +      copies_before[v] = copies[v];
@@ -97,9 +147,6 @@
 +    read_credits(src, queue_before, ring_before);
 +    for (int i = 0; i < count; i++) begin
 +      tx_queue.push_back(make_frame(urange(14, 200), group, src, lb, chance(40), 0));
-+      if (quiet) begin
-+        decided[src]--;
-+      end
 +    end
 +    drain(40000);
 +    for (int v = 0; v < NUM_VF; v++) begin
@@ -122,64 +169,100 @@
 +    progress($sformatf("%s: %0d frames, source VF %0d %s", label, count, src, outcome));
 +  endtask
 +
-+  // Write CONTROL while a broadcast walks the group, and hold the outcome to the response cycle
++  // Write CONTROL around the source VF's decision in a one-beat loopback frame
++  // The group has at most three members below the source, so the copy queue cannot fill before the source's
++  // decision, and that decision is in cycle e+3+r for first-beat edge e and rank r in the group.
 +  task automatic loopback_write_sweep(input logic value);
-+    longint copies_before;
-+    longint start;
-+    longint picked;
-+    longint lead;
-+    logic   quiet;
-+    int     centre;
-+    int     at_edge;
-+    int     before_edge;
++    logic [127:0] members;
++    int           last;
++    longint       copies_before;
++    longint       last_copies;
++    longint       seen_edge;
++    longint       started;
++    longint       decision;
++    longint       lead;
++    logic         quiet;
++    int           rank;
++    int           at_edge;
++    int           before_edge;
 +    at_edge = 0;
 +    before_edge = 0;
-+    centre = -1;
-+    pick_watch = 1'b1;
-+    for (int src = 60; src <= 61; src++) begin
-+      for (int step = 0; step < 8; step++) begin
++    members = group_mirror[GROUP_LOOP_WRITE];
++    last = -1;
++    for (int v = 0; v < NUM_VF; v++) begin
++      if (members[v]) begin
++        last = v;
++      end
++    end
++    for (int src = 12; src <= 16; src += 4) begin
++      rank = $countones(members & ((128'd1 << src) - 128'd1));
++      for (int shift = -11; shift < 5; shift++) begin
 +        set_loopback(!value);
++        if (credit_left(last) == 0) begin
++          fail($sformatf("VF %0d has no credit left for the CONTROL write sweep", last));
++        end
 +        copies_before = copies[src];
-+        tx_queue.push_back(make_frame(60, GROUP_ALL, src, 1'b1, 1'b0, 0));
-+        while (!source_take) begin
++        last_copies = copies[last];
++        seen_edge = frame_edge;
++
++        // Start the frame and the write a few cycles apart, in either order
++        fork
++          begin
++            cycles((shift > 0) ? shift : 0);
++            tx_queue.push_back(make_frame(60, GROUP_LOOP_WRITE, src, 1'b1, 1'b0, 0));
++          end
++          begin
++            cycles((shift < 0) ? -shift : 0);
++            reg_write(ADDR_CONTROL, {31'd0, value});
++          end
++        join
++        while (frame_edge == seen_edge) begin
 +          @(negedge core_clk);
 +        end
-+        start = cycle;
-+        cycles((centre < 0) ? 0 : centre + step - 4);
-+        reg_write(ADDR_CONTROL, {31'd0, value});
-+        loopback_on = value;
-+        drain(20000);
-+        picked = pick_cycle[src];
-+        lead = picked - response_cycle;
-+        // Aim the later writes at the pick from the first one's timing
-+        if (centre < 0) begin
-+          centre = int'(picked - start) - int'(response_cycle - start);
-+        end
++
++        // Find the value in force at the source VF's decision
++        decision = frame_edge + 3 + longint'(rank);
++        lead = decision - response_cycle;
 +        quiet = value ? (lead >= 0) : (lead < 0);
++
++        // Check the source VF once the last member's copy is out, since a frame's copies leave in VF order
++        started = cycle;
++        while (copies[last] == last_copies) begin
++          @(negedge core_clk);
++          if (cycle - started > 2000) begin
++            fail($sformatf("no copy to VF %0d in the CONTROL write sweep", last));
++          end
++        end
 +        if ((copies[src] == copies_before) != quiet) begin
-+          fail($sformatf("CONTROL write of %0d with its response %0d cycles before the pick of VF %0d: %s", value,
++          fail($sformatf("CONTROL write of %0d with its response %0d cycles before the decision of VF %0d: %s", value,
 +                         lead, src, quiet ? "copy not suppressed" : "copy suppressed"));
 +        end
-+        if (quiet) begin
++        // Recount the source VF's decision, which the scoreboard took under the old value
++        loopback_on = value;
++        if (quiet && value) begin
 +          decided[src]--;
++          suppressions[src]++;
++        end else if (!quiet && !value) begin
++          decided[src]++;
++          suppressions[src]--;
 +        end
++        drain(20000);
 +        at_edge += int'(lead == 0);
 +        before_edge += int'(lead == -1);
 +      end
 +    end
-+    pick_watch = 1'b0;
 +    if (at_edge == 0 || before_edge == 0) begin
-+      fail($sformatf("CONTROL write sweep met the pick %0d times in its response cycle and %0d times one cycle before",
++      fail($sformatf("CONTROL write sweep met the decision %0d times in its response cycle, %0d times one cycle before",
 +                     at_edge, before_edge));
 +    end
-+    progress($sformatf("CONTROL write of %0d during a broadcast: %0d picks in the response cycle, %0d one cycle before",
++    progress($sformatf("CONTROL write of %0d in mid-frame: %0d decisions in the response cycle, %0d one cycle before",
 +                       value, at_edge, before_edge));
 +  endtask
 +
 +  task automatic run_loopback();
 +    logic [127:0] bitmap;
 +    logic [1:0]   response;
-+    int           quiet_frames;
++    longint       quiet_before;
 +    bring_up();
 +
 +    progress("CONTROL read-back");
@@ -208,6 +291,11 @@
 +    bitmap[DRY_FIRST + 1] = 1'b1;
 +    bitmap[20] = 1'b1;
 +    write_group(GROUP_LOOP_DRY, bitmap);
++    bitmap = '0;
++    for (int v = 4; v <= 24; v += 4) begin
++      bitmap[v] = 1'b1;
++    end
++    write_group(GROUP_LOOP_WRITE, bitmap);
 +    grant_all(120, 120, DRY_FIRST, DRY_LAST);
 +
 +    progress("loopback frames with the bit clear, then flag clear with the bit set");
@@ -254,12 +342,11 @@
 +    replenish = 1'b1;
 +    sink_ready_pct = 60;
 +    source_stalls = 0;
-+    quiet_frames = 0;
++    quiet_before = total_suppressions();
 +    for (int i = 0; i < 400; i++) begin
-+      frame_t frame;
-+      int     length;
-+      int     group;
-+      int     src;
++      int length;
++      int group;
++      int src;
 +      length = mix_length();
 +      group = mix_group(length, 30);
 +      src = urange(0, NUM_VF - 1);
@@ -272,17 +359,12 @@
 +      if (chance(5)) begin
 +        src = urange(NUM_VF, 127);
 +      end
-+      frame = make_frame(length, group, src, chance(60), chance(40), chance(50) ? 0 : urange(0, 20));
-+      if (suppressed(frame)) begin
-+        decided[src]--;
-+        quiet_frames++;
-+      end
-+      tx_queue.push_back(frame);
++      tx_queue.push_back(make_frame(length, group, src, chance(60), chance(40), chance(50) ? 0 : urange(0, 20)));
 +    end
 +    drain(400000);
 +    sink_ready_pct = 100;
 +    progress($sformatf("random traffic: %0d of 400 frames have their source copy suppressed, %0d stalls before one",
-+                       quiet_frames, source_stalls));
++                       total_suppressions() - quiet_before, source_stalls));
 +    if (source_stalls == 0) begin
 +      fail("random traffic never stalled the loop with a suppressed source VF next");
 +    end
@@ -292,7 +374,7 @@
    // Main program
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -3182,6 +3460,7 @@
+@@ -3182,6 +3515,7 @@
        "limits": run_limits();
        "resets": run_resets();
        "reset_sweep": run_reset_sweep();
