@@ -20,7 +20,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 
 RESULTS = $(WORK_HOME)/results/asap7/ulysses_mcr/base
 
-.PHONY: synth floorplan place cts route final eco1 eco ci-place check-floorplan check-flow layout-image
+.PHONY: synth floorplan place cts route final eco0 eco1 eco ci-place check-floorplan check-flow layout-image
 
 synth:
 	$(ORFS) synth
@@ -47,14 +47,26 @@ final:
 ECO_RESULTS = $(WORK_HOME)/results/asap7/ulysses_mcr/eco2
 ECO_THREADS ?= $(NUM_CORES)
 
-# Run one round: its variant, the variant that it reads, and that variant's routing marker report
+# Run one round: its variant, the variant that it reads, that variant's routing marker report, and any
+# further settings for the stage.
+# When the router stops on a pin without access point, the stage writes its unrouted database again and ends,
+# and routing starts over in a new session (flow/scripts/eco_route.tcl), at most four times.
 define eco_round
 	@mkdir -p $(WORK_HOME)/results/asap7/ulysses_mcr/$(1)
-	$(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	-$(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  MCR_ECO_ODB=$(WORK_HOME)/results/asap7/ulysses_mcr/$(2)/6_final.odb \
 	  MCR_ECO_SPEF=$(WORK_HOME)/results/asap7/ulysses_mcr/$(2)/6_final.spef \
-	  MCR_ECO_DRC=$(WORK_HOME)/reports/asap7/ulysses_mcr/$(2)/$(3)
-	grep -q "^eco: done" $(WORK_HOME)/logs/asap7/ulysses_mcr/$(1)/6_0_eco.log
+	  MCR_ECO_DRC=$(WORK_HOME)/reports/asap7/ulysses_mcr/$(2)/$(3) $(4)
+	@log=$(WORK_HOME)/logs/asap7/ulysses_mcr/$(1)/6_0_eco.log; \
+	for attempt in 2 3 4 5; do \
+	  if grep -q "^eco: done" $$log; then break; fi; \
+	  grep -q "^eco: routing stopped at" $$log || break; \
+	  echo "eco: routing again in a new session, attempt $$attempt"; \
+	  $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_route$$attempt || true; \
+	  log=$(WORK_HOME)/logs/asap7/ulysses_mcr/$(1)/6_0_eco_route$$attempt.log; \
+	done; \
+	grep -q "^eco: done" $$log || { echo "eco: the round did not finish, see $$log"; exit 1; }
 	cp $(WORK_HOME)/results/asap7/ulysses_mcr/$(1)/6_1_fill.sdc $(WORK_HOME)/results/asap7/ulysses_mcr/$(1)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
 endef
@@ -64,6 +76,10 @@ eco1: final
 
 eco: eco1
 	$(call eco_round,eco2,eco,eco_route_drc.rpt)
+
+# A round without repairs on the routed layout, which must give back its markers and slack
+eco0: final
+	$(call eco_round,eco0,base,5_route_drc.rpt,MCR_ECO_NO_REPAIR=1)
 
 ci-place:
 	$(ORFS) $(RESULTS)/3_place.odb

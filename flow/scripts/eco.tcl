@@ -94,6 +94,16 @@ if {$wide > 0} {
   error "eco: $wide grid vias break M6.W.2"
 }
 
+# Count the signal nets without wires
+proc unrouted_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"} { incr count }
+  }
+  return $count
+}
+set unrouted_at_start [unrouted_nets $block]
+
 # --- Parasitics ------------------------------------------------------------------------------------------------
 # Repair estimates the nets that it changes from placement; every other net keeps its extraction.
 # Estimates from global routes stop a second round: global routing skips nets that have wires, so the guides
@@ -105,6 +115,58 @@ foreach corner {slow fast} {
   read_spef -reduce -corner $corner $::env(MCR_ECO_SPEF)
 }
 eco_report "before"
+
+# --- Threshold swaps -----------------------------------------------------------------------------------------
+# An LVT cell and its SLVT twin differ only in their implant layers, so a swap leaves every pin and wire as it
+# was, the extraction stays valid, and nothing needs routing again. The swaps are made here, before any
+# incremental global routing: its callbacks take the wires off every net of a swapped cell (on r14e1, all
+# nets of 30 such cells were routed again). repair_timing cannot make them so, because on a routed block it
+# starts that routing itself.
+set no_repair [expr {[info exists ::env(MCR_ECO_NO_REPAIR)] && $::env(MCR_ECO_NO_REPAIR)}]
+proc slvt_twin {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} { return "" }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $twin] && ![string match HB* $twin]} { return "" }
+  }
+  return [lindex [get_lib_cells -quiet */$twin] 0]
+}
+# Flops and the clock tree's cells (mcr_*, and the gates' leaves) keep their threshold: a faster flop takes hold
+# slack from the paths that it launches, and the tree keeps its balance.
+proc swap_failing_paths {margin} {
+  set swapped 0
+  for {set pass 1} {$pass <= 8} {incr pass} {
+    set cells [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+      foreach pin [[$path_end path] pins] {
+        set cell [$pin instance]
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [[$inst getMaster] isSequential]
+            || [string match mcr_* [$inst getName]] || [string match *u_icg* [$inst getName]]} { continue }
+        set twin [slvt_twin $inst]
+        if {$twin ne ""} { dict set cells [$inst getName] [list $cell $twin] }
+      }
+    }
+    if {[dict size $cells] == 0} { break }
+    dict for {name swap} $cells {
+      replace_cell {*}$swap
+    }
+    # Read the extraction again: a swap hands the nets of its cell to the placement estimate, and on r14 that read
+    # +0.1 ps after 108 swaps where the extraction of the same wires read -11.1 ps
+    set estimated [sta::worst_slack -max -corner slow]
+    foreach corner {slow fast} {
+      read_spef -reduce -corner $corner $::env(MCR_ECO_SPEF)
+    }
+    incr swapped [dict size $cells]
+    puts [format "eco: threshold swaps, pass %d: %d cells to SLVT, setup WNS %.1f ps (%.1f ps on the estimate), TNS %.1f ps" \
+      $pass [dict size $cells] [sta::worst_slack -max -corner slow] $estimated [sta::total_negative_slack -max -corner slow]]
+  }
+  return $swapped
+}
+if {!$no_repair} {
+  set swapped [swap_failing_paths $eco_setup_margin]
+  eco_report "after $swapped threshold swaps"
+}
 
 # --- What each net and cell looked like before the repairs ----------------------------------------------------
 proc net_pins {net} {
@@ -129,16 +191,26 @@ foreach net [$block getNets] {
 
 # --- Repairs -----------------------------------------------------------------------------------------------------
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-eco_report "after slew and capacitance repair"
-# MCR_ECO_SKIP_TIMING=1 leaves out the timing repairs, for a short trial of the routing steps
-if {![info exists ::env(MCR_ECO_SKIP_TIMING)] || !$::env(MCR_ECO_SKIP_TIMING)} {
+# The repairs below change footprints and nets, so every net that they touch is routed again; MCR_ECO_RESIZE=1
+# turns them on. On r14e1 they added 9 buffers and grew an SDFHx2 to SDFHx4 (moved one row) in the credit bank,
+# and the router kept 169 markers around them. MCR_ECO_NO_REPAIR=1 leaves out the threshold swaps too, so that the round
+# must give back the layout that it read. MCR_ECO_SKIP_TIMING=1 keeps only the slew and capacitance repair.
+set resize [expr {[info exists ::env(MCR_ECO_RESIZE)] && $::env(MCR_ECO_RESIZE)}]
+if {$no_repair} {
+  puts "eco: repairs left out (MCR_ECO_NO_REPAIR)"
+} elseif {!$resize} {
+  puts "eco: resizing and buffering left out (MCR_ECO_RESIZE)"
+} elseif {[info exists ::env(MCR_ECO_SKIP_TIMING)] && $::env(MCR_ECO_SKIP_TIMING)} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  eco_report "after slew and capacitance repair"
+  puts "eco: timing repairs left out (MCR_ECO_SKIP_TIMING)"
+} else {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  eco_report "after slew and capacitance repair"
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_tns_percent -skip_last_gasp -verbose
   eco_report "after setup repair"
   repair_timing -hold -setup_margin 0 -hold_margin $eco_hold_margin -verbose
   eco_report "after hold repair"
-} else {
-  puts "eco: timing repairs left out (MCR_ECO_SKIP_TIMING)"
 }
 
 # Legalize with every untouched cell locked, so that only new and resized cells move
@@ -207,55 +279,31 @@ dict for {name _} $touched {
     incr rerouted
   }
 }
-puts "eco: $changed_cells cells new, resized or moved; $rerouted nets lose their wires"
+set unrouted_now [unrouted_nets $block]
+puts "eco: $changed_cells cells new, resized or moved; $rerouted nets lose their wires, $unrouted_now signal nets have none ($unrouted_at_start at the start)"
 eco_report "placed"
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} { lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) }
-if {[env_var_exists_and_non_empty dbProcessNode]} { lappend route_args -db_process_node $::env(dbProcessNode) }
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} { lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER) }
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} { lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER) }
-# MCR_ECO_SKIP_ROUTE=1 leaves the changed nets unrouted, for a short trial of the steps after routing only
-# The router can stop with DRT-1231 on a pin that has no access point, on a net that the round did not touch
-# (r12's first round, at u_ingress.in_data[45]$_DFF_P_/SE, 7 minutes in). The net of each such pin loses its
-# wires too and routing starts again, at most eight times.
-if {![info exists ::env(MCR_ECO_SKIP_ROUTE)] || !$::env(MCR_ECO_SKIP_ROUTE)} {
-  set attempt 1
-  while {1} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $output]
-    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt >= 8} {
-      error "eco: detailed routing stopped on attempt $attempt: $message"
-    }
-    foreach {- pin} $pins {
-      # The database keeps the escapes of the router's names
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco: DRT-1231 names $pin, whose cell is not in the database"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-        error "eco: DRT-1231 names $pin, whose net has no wires to take off"
-      }
-      odb::dbWire_destroy [$net getWire]
-      puts "eco: routing attempt $attempt stopped at $pin; [$net getName] loses its wires"
-    }
-    incr attempt
-  }
-} else {
-  puts "eco: detailed routing left out (MCR_ECO_SKIP_ROUTE), the result is not routed"
-}
-
-# --- Fill, supplies and the stage's results ---------------------------------------------------------------------
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-puts "eco: done"
+
+# --- Detailed routing, fill and the stage's results -------------------------------------------------------------
+# A round that left every wire in place is not routed. On r14's layout, read back unchanged, the router found 53
+# spacing markers on M1 and M2 at the buffers of the tree's double-spaced nets, which neither its own last pass
+# nor sign-off had reported. It routed the nets around them again and stopped with DRT-1231 on a neighbour's pin.
+if {$changed_cells == 0 && $rerouted == 0 && $unrouted_now == $unrouted_at_start} {
+  puts "eco: no net needs routing, the wires stay as they were read"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  puts "eco: done"
+} elseif {[info exists ::env(MCR_ECO_SKIP_ROUTE)] && $::env(MCR_ECO_SKIP_ROUTE)} {
+  # MCR_ECO_SKIP_ROUTE=1 leaves the changed nets unrouted, for a short trial of the steps after routing only
+  puts "eco: detailed routing left out (MCR_ECO_SKIP_ROUTE), the result is not routed"
+  write_db $::env(RESULTS_DIR)/6_0_eco_unrouted.odb
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  puts "eco: done"
+} else {
+  write_db $::env(RESULTS_DIR)/6_0_eco_unrouted.odb
+  source $::env(MCR_FLOW_DIR)/scripts/eco_route.tcl
+}
