@@ -37,15 +37,24 @@ r14    egress counts pick on produce        global rt.  +25.2      0          +1
 r14    detailed routing of r14              route       -16.1      -167       +7.0       0         0       23,181
 r14e1  ECO round on r14                     ECO         -45.2      -4,868                0         169
 r14s   whole sign-off run on r14 (routed)   sign-off    -16.1      -167       +7.0       0         0
+r14e0  ECO round without edits on r14       ECO         -16.1      -167       +7.0       0         0       23,181
+r14e2  ECO round, threshold swaps only      ECO         -8.6       -47        +7.0       0         0       23,181
+r15    credit bank reads ahead              global rt.  +27.7      0          +12.8      0                 23,108
+r15    detailed routing of r15              route, 2nd                                             5,561   23,108
+r16    repair margin 55 ps at global rt.    global rt.  +55.3      0          +12.8      0                 23,109
+r16    detailed routing of r16              route       +11.0      0          +0.9       0         0       23,109
+r16s   whole sign-off run on r16 (routed)   sign-off    +11.0      0          +4.4       0         0       23,109
 =====  ===================================  ==========  =========  =========  =========  ========  ======  ==========
 
-Records: ``01-trial-placement.rst`` (r0 to r2), ``02-clock-tree-trials.rst``
-(tree settings on r1), ``03-tree-and-global-route.rst`` (r3 to r6),
-``04-planned-clock-tree.rst`` (r7 to r9), ``05-repair-after-routing.rst``
-(sign-off of r9, the ECO stage on r9, r10 to global routing),
-``06-eco-rounds-hold-cells-tree.rst`` (r10 routed, its ECO rounds and
-sign-off, r11, the tree trials, r12 to global routing),
-``07-estimates-die-egress.rst`` (r12 routed, r13, r14 and its sign-off). The DRC count
+Records, by title: Trial placement at 943 ps (r0 to r2); Clock tree trials
+on r1 and r2; Clock tree and global routing (r3 to r6); Planned clock tree (r7
+to r9); Repair after routing and the ECO stage (sign-off of r9, the ECO stage on
+r9, r10 to global routing); ECO rounds on r10, HB hold cells and the reworked
+tree (r10 routed, its ECO rounds and sign-off, r11, the tree trials, r12 to
+global routing); Scaled wire estimates, 2:1 die, scan output buffers and the
+egress counts (r12 routed, r13, r14 and its sign-off); Credit-bank gap between
+global and detailed routing (r14); ECO stage on r14 (r14e0, r14e2); Credit bank
+read ahead and the repair margin at global routing (r15, r16). The DRC count
 of r6 is the router's markers after its first pass, that of r7 and r8 after
 their tenth and that of r9 after its 43rd; none was the last. r9s is the
 sign-off run (slack from sign-off's timing, slow and fast corner; DRC count
@@ -59,5 +68,12 @@ on global-route parasitics; from r13 on those parasitics are scaled to the
 extraction (resistance x1.10, capacitance x1.05), which reads worse than
 the platform's values. Routed rows (r12, r14) give the flow's final report
 on its extraction, and their DRC count the router's after its last pass.
-r14e1's DRC count is the ECO router's after its last pass. For r7 to r9 the slack is the flow's after its
+r14e1's DRC count is the ECO router's after its last pass. r14e0 and r14e2
+give the flow's final report on each round's extraction (hold from the
+per-corner read of the fast corner); neither round was routed again, since
+neither changed a wire. r15's routing was killed in its third pass by the
+machine's out-of-memory handler, and its DRC count is the router's after its
+second. r16s is the sign-off run of ``make signoff`` on r16's layout. The first
+failed only on the stale setup row; the second, after its removal, gave
+SIGNOFF PASS with the same figures. For r7 to r9 the slack is the flow's after its
 repair at the tree stage, since their global routing ran no repair.

@@ -4,16 +4,16 @@ ulysses_mcr,bench_r1_write_gbps,465.5
 ulysses_mcr,bench_r2_read_beats_per_cycle,1
 ulysses_mcr,bench_r4_decisions_per_cycle,1
 ulysses_mcr,bench_read_beats_per_cycle,1
-ulysses_mcr,bench_write_gbps,334.2
-ulysses_mcr,cell_area_um2,9632.61
+ulysses_mcr,bench_write_gbps,334.3
+ulysses_mcr,cell_area_um2,9560.41
 ulysses_mcr,core_area_um2,40646.7
 ulysses_mcr,die_area_um2,43147.5
 ulysses_mcr,excepted_endpoints,0
 ulysses_mcr,exceptions,2
-ulysses_mcr,hold_slack_ns,0.006976
+ulysses_mcr,hold_slack_ns,0.00442
 ulysses_mcr,period_ns,0.943
-ulysses_mcr,power_mw,99.9265
-ulysses_mcr,setup_slack_ns,-0.016064
-ulysses_mcr,synth_cells,56130
-ulysses_mcr,timed_endpoints,55968
-ulysses_mcr,wire_length_um,701697
+ulysses_mcr,power_mw,99.7878
+ulysses_mcr,setup_slack_ns,0.010981
+ulysses_mcr,synth_cells,56477
+ulysses_mcr,timed_endpoints,56036
+ulysses_mcr,wire_length_um,687050

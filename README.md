@@ -2,51 +2,53 @@
 
 Ulysses-MCR is the receive multicast and broadcast replication engine of one 200 Gb/s port of a 2x200GbE SmartNIC. It stores each frame from the L2 filter once in one of 16 staging slots, reads the frame's group bitmap, and makes one copy decision per cycle: each VF of the group with queue and ring credit gets a copy on the 512-bit egress stream, and each VF without credit gets a counted drop. It is one flat block in ASAP7 at 1.06 GHz (943 ps), with 12 SRAM macros, built twice on the chip.
 
-![Routed layout of r14, standard cells coloured by unit, macros in grey, clock tree in black](runs/routed.png)
+![Routed layout of r16, standard cells coloured by unit, macros in grey, clock tree in black](runs/routed.png)
 
-The design is **not signed off**. Its function is verified against the reference model. Run r14 (commit a78f306, from synthesis) was routed with 0 markers and run through the whole sign-off, which ends SIGNOFF OPEN. 27 checks pass, among them DRC, LVS, IR drop, routing, clocks, electrical, hold, power, gate-level simulation, equivalence and the function checks. The one open item is setup: it misses by 16.1 ps at the slow corner on 37 endpoints of the credit bank, and `signoff/pending` lists it with its figure. The scan outputs now leave through port buffers, every port register meets the port skew, and the die is 2:1. The project's own checks all pass on r14: scan shift through every chain, clock insertion delay and skew (core_clk 301.4 ps and 55.3 ps at the slow corner), clock slew, SLVT share, utilization, the 2:1 outline and the four-state reset simulation. The ECO stage did not mend r14: its round read -45.2 ps on its extraction and left 169 routing markers, so the sign-off judges r14's routed layout before the ECO stage.
+The base revision is signed off: `make signoff` on run r16 gives SIGNOFF PASS in both modes at every corner, and the project's own checks pass: scan shift through all 16 chains (12,572 flops), clock insertion delay and skew at every sink in both modes and all three corners, clock slew, SLVT share, utilization and outline, and the four-state reset simulation. r16 is the flow of commit a400e7e from synthesis to GDS in a clean clone; its sign-off ran after commit 4d31cb7, which removed the last pending row and changes nothing in the flow (runs record Credit bank read ahead and the repair margin at global routing). Setup meets 943 ps with +11.0 ps at the slow corner and hold +4.4 ps at the fast one, and DRC, LVS, IR drop, routing, clocks, electrical, equivalence, gate-level simulation and the function checks pass. The loopback ECO revision is specified, patched and tested at RTL, but not yet built on the routed layout.
 
 ## Targets and results
 
-Placement figures (run r2) come from commit cd359e2, the stock tree (r4) from commit 821f373, the planned tree (r8) from commit 78cea8a, the sign-off run on r9 from commit 496ac86, r10 and its ECO rounds from commits 2e6d798 and a542cbd, the tree trial t2 and r12 from commit e76d6c0, and r14, its sign-off run and its own checks from commit a78f306 (the flow of d5c88a3 with the RTL change; the ECO stage of 2da14d5). The sign-off run on r14 is `signoff run signoff/ulysses_mcr.toml -j 10 -D flow=build/flow_r14/results/asap7/ulysses_mcr -D layout=base --record` on commit bbc1c68, with r14's results in a folder of their own; `runs/signoff.csv` holds its figures. The own checks on r14 read the flow's extraction (`make signoff-own` with OWN_RESULTS on r14's routed results). Bench, mutant and coverage figures come from that sign-off run.
+Figures of the base revision come from run r16: the flow of commit a400e7e (RTL of commit 8fbb1a0), routed in a clean clone, its sign-off run (`make signoff`, `signoff run -j 8 signoff/ulysses_mcr.toml --record`) after commit 4d31cb7 on the same layout, and the own checks of that `make signoff`. `runs/signoff.csv` holds the sign-off figures. Earlier runs and their commits are in the runs table.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Setup, slow corner (SS 0.63 V 100 C) | no violation at 943 ps | sign-off: -16.1 ps, 37 endpoints, TNS -0.167 ns, credit bank (r14, routed, before the ECO stage); earlier -59.0 ps (r10e2) | r14 |
-| Hold | no violation | sign-off: +7.0 ps at the fast corner (r14) | r14 |
-| Copy decisions | 1.0 per cycle | 1.000 | bench, workload |
-| Staging write | 200 Gb/s | 334.2 Gb/s | bench, workload |
-| Staging read | 1.0 beat per cycle | 1.000 | bench, workload |
-| Latency, group index to first descriptor | at most 7 cycles | 5 cycles | specification, Latency; bench compares the copy stream with the model cycle for cycle |
-| Cells | about 48,000 | 56,130 after synthesis, 63,012 in the routed layout with the tree, repair and hold cells (r14; 77,241 at the first synthesis, NUM_VF 128) | r14 |
-| Starting utilization | 54% | 54.16% of the core in cells and macros (r14, `make check-cells`) | r14 |
-| Outline | 2:1, east-west | die 293.76 x 146.88 um (43,147 um2), 2.000 to 1; core 285.12 x 142.56 um, 2.000 to 1 (r14, `make check-cells`) | r14 |
-| SLVT share | at most 28% of cells | 8.17% (r14, `make check-cells`) | r14 |
-| Clock insertion delay and skew | at most 350 ps and 80 ps | routed r14, extracted: core_clk 301.4 ps and 55.3 ps skew at the slow corner, axil_clk 296.9 ps and 30.2 ps; every mode and corner passes (`make check-clock-latency`) | r14 |
-| Static IR drop | at most 3% per rail | 1.78% on VDD, 1.85% on VSS (sign-off, r14) | r14 |
-| Global routing | no overflow | 0 overflow, 819,285 um; M6 over the staging row 38% on average, 90% at the worst gcell | r14 |
-| Detailed routing | no marker | r14: 0 markers after 8 passes; sign-off DRC clean over the 258 rules it judges (90 of the die's 450 windows), LVS passes | r14 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30 caught, 20 of 20 in control, 1 set aside by rule (scan mode) | r14 sign-off |
-| Coverage | 90% of lines and branches | 99.9% of lines (800 of 801), 99.7% of branches (327 of 328) | r14 sign-off |
+| Target | Specification | Measured (r16) |
+|---|---|---|
+| Setup, slow corner (SS 0.63 V 100 C) | no violation at 943 ps | +11.0 ps (func), u_credit_bank.port_vf[3] to decode_base[6]; TT +178.3 ps, FF +228.7 ps; shift mode +5.55 ns. r14 missed by 16.1 ps |
+| Hold | no violation | +4.4 ps at the fast corner (func and shift), +11.2 ps at TT, +14.6 ps at SS |
+| Copy decisions | 1.0 per cycle | 1.000 (bench, workload) |
+| Staging write | 200 Gb/s | 334.3 Gb/s (bench, workload) |
+| Staging read | 1.0 beat per cycle | 1.000 (bench, workload) |
+| Latency, group index to first descriptor | at most 7 cycles | 5 cycles (specification, section Latency; the bench compares the copy stream with the model cycle for cycle) |
+| Cells | about 48,000 | 56,477 after synthesis, 62,470 placed with the tree, repair and hold cells (77,241 at the first synthesis, NUM_VF 128) |
+| Starting utilization | 54% | 54.23% of the core in cells and macros (`make check-cells`) |
+| Outline | 2:1, east-west; die at most 43,148 um2 | die 293.76 x 146.88 um (43,147.5 um2), 2.000 to 1; core 285.12 x 142.56 um |
+| SLVT share | at most 28% of cells | 7.14%, 4,461 of 62,470 cells (`make check-cells`) |
+| Clock insertion delay and skew | at most 350 ps and 80 ps | core_clk 304.9 ps and 57.2 ps, axil_clk 301.2 ps and 39.3 ps at the slow corner, macro clock pins included; every mode and corner passes (`make check-clock-latency`); clock slew at most 70.2 ps |
+| Port skew | sign-off limits | core_clk 26.1 ps (at most 47.15), axil_clk 19.5 ps (at most 94.3) at the slow corner |
+| Static IR drop | at most 3% per rail | 1.78% on VDD, 1.84% on VSS |
+| Global routing | no overflow | 0 overflow, 803,687 um; M6 over the staging row 39% on average, 101% at the worst gcell |
+| Detailed routing | no marker | 0 markers after 6 passes; sign-off DRC clean over the 258 rules it judges, LVS passes |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control (1 set aside by rule, scan mode) |
+| Coverage | 90% of lines and branches | 99.9% of lines (811 of 812), 99.7% of branches (339 of 340) |
 
-NUM_VF was set to 96 after the first synthesis: it is the value in the allowed range of 96 to 128 that comes nearest the 48,000-cell estimate. The estimate left out the egress's raw beat FIFO (4,096 flops), which is the main part of the difference. The runs table is in `runs/runs.rst`.
+NUM_VF was set to 96 after the first synthesis: it is the value in the allowed range of 96 to 128 that comes nearest the 48,000-cell estimate. The estimate left out the egress's raw beat FIFO (4,096 flops), which is the main part of the difference. The runs table, Ulysses-MCR runs, and the run records are in `runs/`.
 
 ## Status
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design review table (`doc/design_review.rst`), the reference model, the RTL of every unit, the testbench with twelve runs that passes on the RTL and on both netlists, mutants and coverage, constraints for the func and shift modes, and the flow from synthesis to GDS: scan swap and stitching, the planned clock tree with the chains relinked leaf by leaf, timing repair at both corners after the tree, global and detailed routing, fill and the GDS.
+Closed: the specification, interface and design review, the reference model, the RTL of every unit, the testbench with twelve runs that passes on the RTL and on both netlists, mutants and coverage, constraints for the func and shift modes, the flow from synthesis to GDS (scan swap and stitching, the planned clock tree with the chains relinked leaf by leaf, timing repair at both corners after the tree and after global routing, routing, fill and the GDS), and the base revision's sign-off (r16).
 
-The RTL was frozen at commit d927f60 and changed once since, at commit a78f306, for a reason from the flow's reports: u_egress.raw_count[3] was the worst setup endpoint at every stage before the ECO on r10, at global routing on r11 and r12, and after the tree on r13 (-51.0 ps), because m_axis_tready chose the pop ahead of the count adders. The egress pointers and counts now form both next values and let produce pick one. The behaviour is meant to stay the same: the bench, which compares with the model cycle for cycle, passes on it, as do the netlist equivalence, mutants and coverage (r14 sign-off); no proof between the two RTL versions was run. The RTL is frozen again at a78f306. A later change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit d927f60 and changed twice since, each time for a reason from the flow's reports. Commit a78f306 lets the egress pointers and counts form both next values, since m_axis_tready chose the pop ahead of the count adders (r10 to r13). Commit 8fbb1a0 reads the credit bank's returned credit a cycle ahead of its add and forwards a take or an add on the same credit in the cycle between, since r14's setup miss ran through the 96-way read, the add and the fan-out in one cycle (runs record Credit-bank gap between global and detailed routing). The credit bank's change is proved against the bank of a78f306 (`make prove-credit-bank`, unbounded, at four VFs) and was read once before it was built (design review, rows C1 to C4). The RTL is frozen at 8fbb1a0. A later change needs a reason from a report, a review or a failing test.
 
 Open:
 
-- Setup at the slow corner, the one item in `signoff/pending`: -16.1 ps on 37 credit-bank endpoints of r14's routed layout (`runs/07-estimates-die-egress.rst`).
-- The ECO stage does not mend r14. Its router stopped with DRT-1231 on a scan-enable pin that the round had not touched (also on r12), and the retry in the same session, which commit 2da14d5 added, left 169 markers on r14e1 (and routed slowly on r12e1). The round's extraction read -45.2 ps. Routing again in a fresh session, or taking the nearby scan-enable nets off before the first attempt, was not tried.
-- The wire estimates are scaled to the extraction (`flow/scripts/wire_rc.tcl`) by factors measured on r10e2 and fitted on r10's global routes; they fit this design and its extraction, and the global-route pair matches the worst slack but not the total.
+- The loopback ECO revision. Its specification, RTL, model and bench are patches in `eco/` that pass the patched bench (16 of 16), coverage and mutants at RTL; the ECO on the routed layout, its sign-off configuration, both revisions' views and the release are not done. With the ECO, consume_credit waits for the compare of the picked VF with the source VF before it fans out to the credit bank, so the qualifier paths' slack after the ECO is not known yet.
+- The ECO stage runs threshold swaps on the routed layout (r14e2: -16.1 to -8.6 ps, no wire changed) and gives the layout back unchanged without edits (r14e0). A round that reroutes nets has not run with the stage as it now stands, and its retry in a new session after DRT-1231 has not met a real router stop.
+- The wire estimates are scaled to the extraction (`flow/scripts/wire_rc.tcl`) by factors measured on r10e2 and fitted on r10's global routes. They leave out coupling on long nets in dense logic, which is why the repair after global routing aims 55 ps past zero; r16's worst slack still fell by 44.3 ps from global routing to sign-off.
 - The reworked tree puts SLVT buffers in the trunk, the H-tree and the taps, where the plan names LVT, because LVT alone stalled at 355 to 360 ps.
-- The relinked chains are longer than the stock ones; a nearest-first order within each leaf was tried on the tree and not carried into a routed run (`runs/04-planned-clock-tree.rst`).
-- The ECO revision.
+- The relinked chains are longer than the stock ones; a nearest-first order within each leaf was tried on the tree and not carried into a routed run (runs record Planned clock tree).
 - Mutants: the default draw is caught in full. The draw with `--seed 2` catches 30 of 30 and 18 of 20 in control logic (commit 3c8a66b). Its two survivors change nothing at any port. Mutant 102 drops the priority of the pending flag's set over its clear for VF 27, but the clear comes in cycle n+2 after a wrap in cycle n, and another wrap needs four more drops at one a cycle, so the pre-count is 0 at n+1 and at most 1 at n+2 and set and clear never meet. Mutant 103 writes zero to row 0 of the counter file in every core-reset cycle, which the first cycle after reset does anyway, and nothing reads the counter port during reset or before initialization is done.
 - A DROP_LO read of an index at or above NUM_VF sets the DROP_HI snapshot to zero. The limits run checks DROP_HI after such a read, but no run reaches 2^32 drops on a VF, so the snapshot is zero before the read as well and the check cannot tell a cleared snapshot from a kept one.
+- The loopback ECO's bench checks a CONTROL write in mid-frame only where the source VF's decision cycle follows from the latency table (no stall ahead of it).
+- The hand-off views and the integration guide give r14's figures; they have not been made again for r16.
 
 ## Using the repository
 
@@ -54,16 +56,20 @@ Tools the project needs: `signoff` (the sign-off command; only its SIGNOFF PASS 
 
 | Command | What it does |
 |---|---|
-| `signoff run signoff/ulysses_mcr.toml --only lock,design,bench,mutants` | the test command: the lock, the design description, the twelve bench runs and the mutants |
+| `signoff run signoff/ulysses_mcr.toml --only lock,design,bench,coverage,mutants` | the test command: the lock, the design description, the twelve bench runs, coverage and the mutants |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage, in `build/flow`; `make final` ends with the GDS |
-| `make eco` | the ECO stage on the routed database (`flow/scripts/eco.tcl`), in two rounds: slew, setup and hold repair on the extraction, the grid vias held to M6.W.2, the nets of the router's last markers rerouted, incremental routing, fill, then the flow's final report and GDS, in the variants `eco` and `eco2`; the second round reads the first one's extraction. A router stop with DRT-1231 takes the named pin's net off and routes again in the same session. The stage does not mend r14 (169 markers left), so sign-off and the own checks read the routed layout before it; `-D layout=eco2` or `OWN_RESULTS` judge a round |
+| `make eco` | the ECO stage on the routed database (`flow/scripts/eco.tcl`), in two rounds (variants `eco` and `eco2`, the second reading the first one's extraction): threshold swaps on the extraction first, outside incremental routing, with the extraction read again after each pass; resizing, buffering and hold repair only with `MCR_ECO_RESIZE=1`; then incremental routing of the nets that changed, fill, and the flow's final report and GDS. A round that changes no wire is not routed. A router stop with DRT-1231 takes that net off and routes again in a new session (`flow/scripts/eco_route.tcl`). `-D layout=eco2` or `OWN_RESULTS` judge a round |
+| `make eco0` | a round of the ECO stage without edits, which must give back the routed layout (r14: 0 markers, the same slack, every net and fill cell as read) |
+| `make prove-credit-bank` | the unbounded proof (PDR, at four VFs) that the credit bank's outputs match those of its frozen revision at every edge after reset |
+| `make eco-src` | a copy of the sources with the loopback ECO's patches (`eco/`) applied, and a design description for its bench: `signoff run signoff/ulysses_mcr.toml -D design=build/eco/design.json --only design,bench,coverage` |
+| `make views`, `make views-check` | the hand-off views of a routed revision (GDS, abstract LEF, Liberty at SS, TT and FF, SPEF per corner, netlist, mode SDC) in `build/views/REVISION`, and their read-back against sign-off's figures |
 | `make ci-place` | the flow through placement, then `check-floorplan` and `check-flow` |
 | `make check-floorplan` | utilization, aspect, macro placement and orientation, keep-outs, pin sides, supply straps, routing layers, qualifier nets and scan chains on the placed design |
 | `make check-flow` | every mode's constraints on the placed design: names that match nothing, unconstrained endpoints, macro legality and supply connections |
-| `make signoff` | the flow to GDS, the whole sign-off run on the routed layout, then the project's own checks |
+| `make signoff` | the flow to GDS, the whole sign-off run on the routed layout with `--record` (`runs/signoff.csv`), then the project's own checks |
 | `make signoff-own` | the project's own checks on the routed layout: scan shift through every chain, clock insertion delay and skew, clock slew, SLVT share and outline, four-state reset simulation |
 | `make layout-image` | the picture of the units and the clock tree (`IMAGE_STAGE=3_place` for the placed design) |
-| `bash .ci/run` | what CI runs: the lock, the design description, the bench, coverage and the mutants, the flow through placement with its checks, and the early sign-off of the placed design |
+| `bash .ci/run` | what CI runs: the lock, the design description, the bench, coverage and the mutants; the patched bench and its coverage on the loopback ECO's sources; the flow through placement with its checks; and the early sign-off of the placed design. It prints each step's verdict |
 
 `build/` holds every result and is not part of the repository. NUM_CORES sets the flow's threads (8 by default).
 
@@ -71,12 +77,13 @@ Tools the project needs: `signoff` (the sign-off command; only its SIGNOFF PASS 
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration guide |
 | `rtl/` | one module per file; SRAMs and clock gates behind wrappers |
 | `model/` | the cycle-based reference model |
 | `tb/` | the top-level testbench and the macro models for simulation |
 | `constraints/` | SDC for the func and shift modes and for the flow |
 | `flow/` | ORFS settings and the Tcl hooks by stage |
 | `signoff/` | sign-off configuration and the locked limits |
+| `eco/` | the loopback ECO's patches to the specification, RTL, model, bench and run list |
 | `runs/` | runs table, run records and the layout picture |
-| `scripts/`, `tests/` | the project's own checks for what the sign-off command does not measure |
+| `scripts/`, `tests/` | the project's own checks for what the sign-off command does not measure, the credit bank's proof, the hand-off view scripts and the timing analysis scripts of the run records |
