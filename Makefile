@@ -47,13 +47,13 @@ final:
 ECO_RESULTS = $(WORK_HOME)/results/asap7/ulysses_mcr/eco2
 ECO_THREADS ?= $(NUM_CORES)
 
-# Run one round: its variant, the variant that it reads, that variant's routing marker report, and any
-# further settings for the stage.
+# Run one round: its variant, the variant that it reads, that variant's routing marker report, any further
+# settings for the stage, and the stage's script if not eco.tcl.
 # When the router stops on a pin without access point, the stage writes its unrouted database again and ends,
 # and routing starts over in a new session (flow/scripts/eco_route.tcl), at most four times.
 define eco_round
 	@mkdir -p $(WORK_HOME)/results/asap7/ulysses_mcr/$(1)
-	-$(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	-$(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(or $(5),eco).tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  MCR_ECO_ODB=$(WORK_HOME)/results/asap7/ulysses_mcr/$(2)/6_final.odb \
 	  MCR_ECO_SPEF=$(WORK_HOME)/results/asap7/ulysses_mcr/$(2)/6_final.spef \
 	  MCR_ECO_DRC=$(WORK_HOME)/reports/asap7/ulysses_mcr/$(2)/$(3) $(4)
@@ -347,3 +347,26 @@ eco-src:
 	done
 	sed -E 's#"(rtl|model|tb|doc)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json > build/eco/design.json
 	@echo "eco-src: sources in $(ECO_SRC), design description build/eco/design.json"
+
+# Synthesis of the patched RTL in a work folder of its own, the same way as the flow's, for the ECO's reference
+# netlist (build/eco/1_synth.v) that equivalence and sign-off compare the patched layout with
+# ECO_BASE_REV names the revision whose RTL the base layout was built from (a78f306 for r14, whose credit bank is
+# older than the present one).
+ECO_BASE_REV ?= HEAD
+ECO_WORK_HOME = $(CURDIR)/build/eco/flow
+ECO_SYNTH_SRC = $(CURDIR)/build/eco/synth_src
+
+.PHONY: eco-synth
+eco-synth:
+	@rm -rf $(ECO_SYNTH_SRC) $(ECO_WORK_HOME) && mkdir -p $(ECO_SYNTH_SRC)
+	git archive $(ECO_BASE_REV) rtl | tar -x -C $(ECO_SYNTH_SRC)
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SYNTH_SRC) -i $(CURDIR)/eco/rtl.patch
+	$(MAKE) --no-print-directory WORK_HOME=$(ECO_WORK_HOME) RTL_FILES="$$(ls $(ECO_SYNTH_SRC)/rtl/*.sv | tr '\n' ' ')" synth
+	cp $(ECO_WORK_HOME)/results/asap7/ulysses_mcr/base/1_2_yosys.v build/eco/1_synth.v
+	@echo "eco-synth: patched RTL of $(ECO_BASE_REV) in build/eco/1_synth.v"
+
+# Loopback suppression ECO on the base variant's routed database (flow/scripts/eco_functional.tcl), in the
+# variant eco_functional, then the flow's final report and GDS on its result
+.PHONY: eco-functional
+eco-functional:
+	$(call eco_round,eco_functional,base,5_route_drc.rpt,,eco_functional)

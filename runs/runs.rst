@@ -39,6 +39,7 @@ r14e1  ECO round on r14                     ECO         -45.2      -4,868       
 r14s   whole sign-off run on r14 (routed)   sign-off    -16.1      -167       +7.0       0         0
 r14e0  ECO round without edits on r14       ECO         -16.1      -167       +7.0       0         0       23,181
 r14e2  ECO round, threshold swaps only      ECO         -8.6       -47        +7.0       0         0       23,181
+r14f   loopback ECO stage on r14            ECO         -581.7     -957,320              0         0
 r15    credit bank reads ahead              global rt.  +27.7      0          +12.8      0                 23,108
 r15    detailed routing of r15              route, 2nd                                             5,561   23,108
 r16    repair margin 55 ps at global rt.    global rt.  +55.3      0          +12.8      0                 23,109
@@ -54,7 +55,8 @@ tree (r10 routed, its ECO rounds and sign-off, r11, the tree trials, r12 to
 global routing); Scaled wire estimates, 2:1 die, scan output buffers and the
 egress counts (r12 routed, r13, r14 and its sign-off); Credit-bank gap between
 global and detailed routing (r14); ECO stage on r14 (r14e0, r14e2); Credit bank
-read ahead and the repair margin at global routing (r15, r16). The DRC count
+read ahead and the repair margin at global routing (r15, r16); Loopback
+suppression ECO on r14 (r14f). The DRC count
 of r6 is the router's markers after its first pass, that of r7 and r8 after
 their tenth and that of r9 after its 43rd; none was the last. r9s is the
 sign-off run (slack from sign-off's timing, slow and fast corner; DRC count
@@ -75,5 +77,6 @@ neither changed a wire. r15's routing was killed in its third pass by the
 machine's out-of-memory handler, and its DRC count is the router's after its
 second. r16s is the sign-off run of ``make signoff`` on r16's layout. The first
 failed only on the stale setup row; the second, after its removal, gave
-SIGNOFF PASS with the same figures. For r7 to r9 the slack is the flow's after its
+SIGNOFF PASS with the same figures. r14f gives the flow's final report on the
+ECO's extraction and its router's markers after the last pass. For r7 to r9 the slack is the flow's after its
 repair at the tree stage, since their global routing ran no repair.

@@ -40,7 +40,7 @@ The RTL was frozen at commit d927f60 and changed twice since, each time for a re
 
 Open:
 
-- The loopback ECO revision. Its specification, RTL, model and bench are patches in `eco/` that pass the patched bench (16 of 16), coverage and mutants at RTL; the ECO on the routed layout, its sign-off configuration, both revisions' views and the release are not done. With the ECO, consume_credit waits for the compare of the picked VF with the source VF before it fans out to the credit bank, so the qualifier paths' slack after the ECO is not known yet.
+- The loopback ECO revision. Its specification, RTL, model and bench are patches in `eco/` that pass the patched bench (16 of 16), coverage and mutants at RTL. The stage that makes it on a routed layout (`make eco-functional`, 30 gates and one flop, no existing cell moved) ran on r14 and routed with 0 markers, but setup on the qualifier paths fails by up to 581.7 ps (runs record Loopback suppression ECO on r14): the ECO's compare waits for the encoded pick_vf, which leaves its encoder at 862 ps, and consume_credit then fans out to the credit bank. A form of the suppression that does not wait for the encoder is needed, and the specification's ECO provision does not give one. Its sign-off configuration (`signoff/ulysses_mcr_eco.toml`) validates but has not run; the ECO revision's views, the integration guide's revisions and the release are not done.
 - The ECO stage runs threshold swaps on the routed layout (r14e2: -16.1 to -8.6 ps, no wire changed) and gives the layout back unchanged without edits (r14e0). A round that reroutes nets has not run with the stage as it now stands, and its retry in a new session after DRT-1231 has not met a real router stop.
 - The wire estimates are scaled to the extraction (`flow/scripts/wire_rc.tcl`) by factors measured on r10e2 and fitted on r10's global routes. They leave out coupling on long nets in dense logic, which is why the repair after global routing aims 55 ps past zero; r16's worst slack still fell by 44.3 ps from global routing to sign-off.
 - The reworked tree puts SLVT buffers in the trunk, the H-tree and the taps, where the plan names LVT, because LVT alone stalled at 355 to 360 ps.
@@ -60,6 +60,8 @@ Tools the project needs: `signoff` (the sign-off command; only its SIGNOFF PASS 
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage, in `build/flow`; `make final` ends with the GDS |
 | `make eco` | the ECO stage on the routed database (`flow/scripts/eco.tcl`), in two rounds (variants `eco` and `eco2`, the second reading the first one's extraction): threshold swaps on the extraction first, outside incremental routing, with the extraction read again after each pass; resizing, buffering and hold repair only with `MCR_ECO_RESIZE=1`; then incremental routing of the nets that changed, fill, and the flow's final report and GDS. A round that changes no wire is not routed. A router stop with DRT-1231 takes that net off and routes again in a new session (`flow/scripts/eco_route.tcl`). `-D layout=eco2` or `OWN_RESULTS` judge a round |
 | `make eco0` | a round of the ECO stage without edits, which must give back the routed layout (r14: 0 markers, the same slack, every net and fill cell as read) |
+| `make eco-synth` | the patched RTL (`eco/rtl.patch` on the revision ECO_BASE_REV, the present one by default) synthesized as the flow does, into `build/eco/1_synth.v` |
+| `make eco-functional` | the loopback suppression ECO (`flow/scripts/eco_functional.tcl`) on the base variant's routed database: one CONTROL flop and the compare and qualifier gates, incremental routing, fill, the final report and GDS, in the variant `eco_functional`; `signoff/ulysses_mcr_eco.toml` is to judge it |
 | `make prove-credit-bank` | the unbounded proof (PDR, at four VFs) that the credit bank's outputs match those of its frozen revision at every edge after reset |
 | `make eco-src` | a copy of the sources with the loopback ECO's patches (`eco/`) applied, and a design description for its bench: `signoff run signoff/ulysses_mcr.toml -D design=build/eco/design.json --only design,bench,coverage` |
 | `make views`, `make views-check` | the hand-off views of a routed revision (GDS, abstract LEF, Liberty at SS, TT and FF, SPEF per corner, netlist, mode SDC) in `build/views/REVISION`, and their read-back against sign-off's figures |
