@@ -4,7 +4,7 @@ Ulysses-MCR is the receive multicast and broadcast replication engine of one 200
 
 ![Routed layout of r16, standard cells coloured by unit, macros in grey, clock tree in black](runs/routed.png)
 
-The base revision is signed off: `make signoff` on run r16 gives SIGNOFF PASS in both modes at every corner, and the project's own checks pass: scan shift through all 16 chains (12,572 flops), clock insertion delay and skew at every sink in both modes and all three corners, clock slew, SLVT share, utilization and outline, and the four-state reset simulation. r16 is the flow of commit a400e7e from synthesis to GDS in a clean clone; its sign-off ran after commit 4d31cb7, which removed the last pending row and changes nothing in the flow (runs record Credit bank read ahead and the repair margin at global routing). Setup meets 943 ps with +11.0 ps at the slow corner and hold +4.4 ps at the fast one, and DRC, LVS, IR drop, routing, clocks, electrical, equivalence, gate-level simulation and the function checks pass. The loopback ECO revision is specified, patched and tested at RTL, but not yet built on the routed layout.
+The base revision is signed off: `make signoff` on run r16 gives SIGNOFF PASS in both modes at every corner, and the project's own checks pass: scan shift through all 16 chains (12,572 flops), clock insertion delay and skew at every sink in both modes and all three corners, clock slew, SLVT share, utilization and outline, and the four-state reset simulation. r16 is the flow of commit a400e7e from synthesis to GDS in a clean clone; its sign-off ran after commit 4d31cb7, which removed the last pending row and changes nothing in the flow (runs record Credit bank read ahead and the repair margin at global routing). Setup meets 943 ps with +11.0 ps at the slow corner and hold +4.4 ps at the fast one, and DRC, LVS, IR drop, routing, clocks, electrical, equivalence, gate-level simulation and the function checks pass. The loopback ECO revision is specified, patched and tested at RTL; its stage on a routed layout, tried on r14, adds 30 gates and one flop and routes clean but misses setup by up to 581.7 ps, so the ECO revision is not signed off.
 
 ## Targets and results
 
