@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 WORK_HOME ?= $(CURDIR)/build/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 4
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
@@ -10,13 +10,16 @@ RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 # swap puts in (run r9 missed setup behind SDFHx1 outputs with 300 ps slews); synthesis maps no flop to them.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-ORFS = $(MAKE) -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS_SETTINGS = DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK_HOME) \
-  NUM_CORES=$(NUM_CORES) \
   MCR_ROOT=$(CURDIR) \
   MCR_RTL="$(RTL_FILES)" \
   DONT_USE_CELLS="$(DONT_USE)"
+ORFS = $(MAKE) -C $(FLOW_HOME) $(ORFS_SETTINGS) NUM_CORES=$(NUM_CORES)
+
+# Detailed routing has a thread count of its own, and each stage repeats exactly only at the same count.
+# r16, the signed-off base, ran synthesis to global routing on 4 threads and detailed routing on 10 (30.5 GB).
+ROUTE_THREADS ?= 10
 
 RESULTS = $(WORK_HOME)/results/asap7/ulysses_mcr/base
 
@@ -38,7 +41,8 @@ route:
 	$(ORFS) route
 
 final:
-	$(ORFS) final
+	$(ORFS) $(RESULTS)/5_1_grt.odb
+	$(MAKE) -C $(FLOW_HOME) $(ORFS_SETTINGS) NUM_CORES=$(ROUTE_THREADS) final
 
 # ECO stage on the routed database (flow/scripts/eco.tcl), in a flow variant of its own, then the flow's own
 # final report (extraction, netlist, DEF) and GDS on its result.
