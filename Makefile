@@ -49,7 +49,8 @@ final:
 # A second round reads the first round's extraction, because a round times the nets that its repairs create
 # without wires: on r10 the first round read +0.2 ps of setup slack and its extraction -70.1 ps.
 ECO_RESULTS = $(WORK_HOME)/results/asap7/ulysses_mcr/eco2
-ECO_THREADS ?= $(NUM_CORES)
+# The ECO stages route on detailed routing's thread count
+ECO_THREADS ?= $(ROUTE_THREADS)
 
 # Run one round: its variant, the variant that it reads, that variant's routing marker report, any further
 # settings for the stage, and the stage's script if not eco.tcl.
@@ -129,7 +130,10 @@ OWN_SPEF ?= auto
 OWN_THREADS ?= 4
 OWN_CORNERS = slow fast typical
 OWN_MODES = func shift
-OWN_CHECKS = check-scan check-clock-latency check-clock-slew check-cells check-four-state
+OWN_CHECKS = check-scan check-clock-latency check-clock-slew check-cells check-four-state check-four-state-netlist
+# The four-state simulation runs on the RTL, or with FOUR_STATE_SOURCE=netlist on OWN_NETLIST with the cells' models
+FOUR_STATE_SOURCE ?= rtl
+FOUR_STATE_DIR ?= four_state
 
 # The kit's Liberty lists, as the flow sets them
 # This calls make by name rather than as $(MAKE), so that make -n does not run the checks' recipes.
@@ -303,33 +307,66 @@ check-cells:
 # Four-state reset simulation of the RTL in Icarus
 # Icarus cannot read the RTL's named struct patterns, so Yosys's slang front end elaborates it to plain Verilog first.
 check-four-state:
-	@mkdir -p $(OWN_DIR)/four_state
-	@rm -f $(OWN_DIR)/four_state/four_state.log
-	@TMPDIR=/tmp yosys -q -p "read_verilog -lib $(CURDIR)/tests/asap7_icg.v; \
-	  read_verilog -sv -lib $(wildcard $(CURDIR)/tb/models/*.sv); read_slang --top ulysses_mcr $(RTL_FILES); \
-	  bwmuxmap; bmuxmap; demuxmap; write_verilog -noattr $(OWN_DIR)/four_state/ulysses_mcr_rtl.v" && \
-	iverilog -g2012 -o $(OWN_DIR)/four_state/four_state.vvp $(CURDIR)/tests/four_state_tb.sv \
-	  $(OWN_DIR)/four_state/ulysses_mcr_rtl.v $(CURDIR)/tests/asap7_icg.v $(wildcard $(CURDIR)/tb/models/*.sv) && \
-	vvp -n $(OWN_DIR)/four_state/four_state.vvp > $(OWN_DIR)/four_state/four_state.log 2>&1; \
-	grep "^four_state:" $(OWN_DIR)/four_state/four_state.log; \
-	if grep -q "^four_state: PASS" $(OWN_DIR)/four_state/four_state.log; then echo "check-four-state: PASS"; \
+	@mkdir -p $(OWN_DIR)/$(FOUR_STATE_DIR)
+	@rm -f $(OWN_DIR)/$(FOUR_STATE_DIR)/four_state.log
+	@if [ "$(FOUR_STATE_SOURCE)" = netlist ]; then \
+	  test -f $(OWN_NETLIST) || { echo "check-four-state: no netlist $(OWN_NETLIST)"; echo "check-four-state: FAIL"; exit 1; }; \
+	  eval "$$($(OWN_KIT))"; \
+	  echo "check-four-state: netlist $(OWN_NETLIST), cell models from $$TC_NLDM_LIB_FILES"; \
+	  TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func $$TC_NLDM_LIB_FILES; write_verilog -noattr $(OWN_DIR)/$(FOUR_STATE_DIR)/cells.v" && \
+	  iverilog -g2012 -o $(OWN_DIR)/$(FOUR_STATE_DIR)/four_state.vvp $(CURDIR)/tests/four_state_tb.sv \
+	    $(OWN_NETLIST) $(OWN_DIR)/$(FOUR_STATE_DIR)/cells.v $(CURDIR)/tests/asap7_icg.v $(wildcard $(CURDIR)/tb/models/*.sv); \
+	else \
+	  echo "check-four-state: RTL $(firstword $(RTL_FILES)) and the rest of its folder"; \
+	  TMPDIR=/tmp yosys -q -p "read_verilog -lib $(CURDIR)/tests/asap7_icg.v; \
+	    read_verilog -sv -lib $(wildcard $(CURDIR)/tb/models/*.sv); read_slang --top ulysses_mcr $(RTL_FILES); \
+	    bwmuxmap; bmuxmap; demuxmap; write_verilog -noattr $(OWN_DIR)/$(FOUR_STATE_DIR)/ulysses_mcr_rtl.v" && \
+	  iverilog -g2012 -o $(OWN_DIR)/$(FOUR_STATE_DIR)/four_state.vvp $(CURDIR)/tests/four_state_tb.sv \
+	    $(OWN_DIR)/$(FOUR_STATE_DIR)/ulysses_mcr_rtl.v $(CURDIR)/tests/asap7_icg.v $(wildcard $(CURDIR)/tb/models/*.sv); \
+	fi && \
+	vvp -n $(OWN_DIR)/$(FOUR_STATE_DIR)/four_state.vvp > $(OWN_DIR)/$(FOUR_STATE_DIR)/four_state.log 2>&1; \
+	grep "^four_state:" $(OWN_DIR)/$(FOUR_STATE_DIR)/four_state.log; \
+	if grep -q "^four_state: PASS" $(OWN_DIR)/$(FOUR_STATE_DIR)/four_state.log; then echo "check-four-state: PASS"; \
 	else echo "check-four-state: FAIL"; exit 1; fi
+
+# The same simulation on the routed netlist
+check-four-state-netlist:
+	@$(MAKE) --no-print-directory check-four-state FOUR_STATE_SOURCE=netlist FOUR_STATE_DIR=four_state_netlist
 
 # Every project check, each run even when an earlier one fails
 signoff-own:
 	@failed=; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "signoff-own: FAIL$$failed"; exit 1; fi; echo "signoff-own: PASS"
 
-# The sign-off command on the routed layout (the ECO stage is left out, see the configuration), then the project checks
-# --record writes the run's figures into runs/signoff.csv.
+# Both revisions: the sign-off command on the base's routed layout and the project checks on it, then the loopback
+# ECO on that layout (signoff-eco). --record writes each run's figures into runs/signoff.csv.
 SIGNOFF_THREADS ?= $(NUM_CORES)
 # The command stays on a line of its own, without $(MAKE), so that make -n only prints it.
 signoff: final
 	@mkdir -p $(OWN_DIR)
 	@signoff run -j $(SIGNOFF_THREADS) signoff/ulysses_mcr.toml --record; echo $$? > $(OWN_DIR)/signoff.status
-	@$(MAKE) --no-print-directory signoff-own; own=$$?; \
-	command=$$(cat $(OWN_DIR)/signoff.status 2>/dev/null || echo 1); \
-	echo "signoff: sign-off command exit $$command, project checks exit $$own"; \
+	@$(MAKE) --no-print-directory signoff-own; echo $$? > $(OWN_DIR)/own.status
+	@$(MAKE) --no-print-directory signoff-eco; eco=$$?; \
+	command=$$(cat $(OWN_DIR)/signoff.status 2>/dev/null || echo 1); own=$$(cat $(OWN_DIR)/own.status 2>/dev/null || echo 1); \
+	echo "signoff: base revision: sign-off command exit $$command, project checks exit $$own"; \
+	echo "signoff: ECO revision: exit $$eco (see above)"; \
+	[ "$$command" = 0 ] && [ "$$own" = 0 ] && [ "$$eco" = 0 ]
+
+# The ECO revision: patched sources and their synthesis, the stage on the base's routed layout, its sign-off
+# configuration, and the project checks on its results (four-state on the patched RTL and on its netlist)
+ECO_FUNCTIONAL_RESULTS = $(WORK_HOME)/results/asap7/ulysses_mcr/eco_functional
+ECO_OWN_DIR = $(CURDIR)/build/checks_eco
+.PHONY: signoff-eco
+signoff-eco: final
+	@mkdir -p $(ECO_OWN_DIR)
+	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-functional
+	@signoff run -j $(SIGNOFF_THREADS) signoff/ulysses_mcr_eco.toml --record; echo $$? > $(ECO_OWN_DIR)/signoff.status
+	@$(MAKE) --no-print-directory signoff-own OWN_RESULTS=$(ECO_FUNCTIONAL_RESULTS) OWN_DIR=$(ECO_OWN_DIR) \
+	  OWN_SIGNOFF=$(CURDIR)/build/signoff/ulysses_mcr_eco RTL_FILES="$$(ls $(CURDIR)/$(ECO_SRC)/rtl/*.sv | tr '\n' ' ')"; own=$$?; \
+	command=$$(cat $(ECO_OWN_DIR)/signoff.status 2>/dev/null || echo 1); \
+	echo "signoff-eco: sign-off command exit $$command, project checks exit $$own"; \
 	[ "$$command" = 0 ] && [ $$own = 0 ]
 
 # Sources of the loopback ECO: a copy of the base sources with eco/*.patch applied, which fails on any hunk
@@ -371,6 +408,8 @@ eco-synth:
 
 # Loopback suppression ECO on the base variant's routed database (flow/scripts/eco_functional.tcl), in the
 # variant eco_functional, then the flow's final report and GDS on its result
+# ECO_SWAPS caps the threshold swaps on its failing paths (the ECO may change at most 300 existing cells in all).
+ECO_SWAPS ?= 300
 .PHONY: eco-functional
 eco-functional:
-	$(call eco_round,eco_functional,base,5_route_drc.rpt,,eco_functional)
+	$(call eco_round,eco_functional,base,5_route_drc.rpt,MCR_ECO_SWAPS=$(ECO_SWAPS),eco_functional)

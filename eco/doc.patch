@@ -126,7 +126,7 @@
 +pick. The decrement thus needs no OR over the flags. push_copy is high for a
 +copy and count_drop for a drop, and a suppressed decision leaves all three low.
 +The three stay separate nets through synthesis, each from a gate of its own,
-+and the suppression gates each of them behind that gate.
++and the suppression gates the decision input of each of those gates.
 +
 +*first* is set on the first descriptor pushed for a frame, so a suppressed
 +decision passes it on to the next copy. The copy queue is a FIFO of four
@@ -135,7 +135,7 @@
  
  The bitmap's bits at or above NUM_VF are already cleared, so they never take a
  decision. An empty bitmap takes one decision cycle, makes no decision, and its
-@@ -579,15 +582,33 @@
+@@ -579,15 +582,45 @@
  and stacked vias. M6 carries no straps, so that the crossing over the staging
  row keeps its tracks.
  
@@ -167,15 +167,27 @@
 +copy of the bit on core_clk would need a second flop and a core request, and
 +the core reset would clear it.
 +
-+In the loop, a 7-bit compare of *v* with the frame's source VF is anded with
-+the frame's loopback flag and the flop into *suppress*. A gate behind each
-+qualifier gate holds consume_credit, push_copy and count_drop low while
-+*suppress* is high. The mask, the frame's end and the lookahead pop do not
-+depend on the qualifiers, so a suppressed decision clears its bit and ends its
-+frame exactly as a drop does. *v* is always below NUM_VF, so a source VF at or
-+above NUM_VF never matches. *suppress* follows the encoded pick, so
-+consume_credit now settles later than in the base revision, by the compare and
-+one gate, before its fan-out into the credit bank.
++In the RTL, a 7-bit compare of *v* with the frame's source VF is anded with
++the frame's loopback flag and the flop into *suppress*, and each qualifier is
++held low while *suppress* is high. The mask, the frame's end and the lookahead
++pop do not depend on the qualifiers, so a suppressed decision clears its bit
++and ends its frame exactly as a drop does. *v* is always below NUM_VF, so a
++source VF at or above NUM_VF never matches.
++
++The layout computes the same condition without the encoded pick, which settles
++too late for it. Whenever the mask has a set bit, *v* equals the source VF
++exactly when the mask bit at the source VF is set and no bit below it is set,
++and with an empty mask every qualifier is low anyway. The patch therefore reads
++the mask and frame-source registers: it picks the four mask bits of the
++source VF's nibble out of the 24 nibbles by the decoded source VF, tests the
++bit itself and the bits under it in its nibble, and tests that every nibble
++under that one is empty, from the nibbles' AND of inverted mask bits that the
++mask test already has. A source VF at or above NUM_VF decodes to no group and
++never matches. The result gates the decision input of each of the three
++qualifier gates, so the qualifier nets keep their drivers and loads.
++consume_credit still settles later than in the base revision, and on the base
++layout the ECO revision misses setup on the credit bank's paths from it (see
++the runs record of the loopback ECO on the signed-off base).
 +
 +A write to CONTROL loads the flop at the axil_clk edge at which ``bvalid``
 +rises, and the loop uses the new value from the decision of the core cycle that

@@ -179,59 +179,276 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# --- Pick loop: suppress = loopback_suppress & frame_lb & (pick_vf == frame_src) --------------------------------
-# Take pick_vf where the drop counter registers it, ahead of any repair buffers
-set pick_vf {}
-for {set bit 0} {$bit < 7} {incr bit} {
-  lappend pick_vf [unbuffered [[[register "u_drop_count.carry_vf\[$bit\]"] findITerm D] getNet]]
-}
-puts "eco_functional: pick_vf on [join [lmap net $pick_vf {$net getName}] {, }]"
-
+# --- Pick loop: suppress = loopback_suppress & frame_lb & (the lowest set bit of the mask is frame_src) ----------
+# Whenever the mask has a set bit, pick_vf is the index of its lowest one, so this equals the patched RTL's
+# compare of pick_vf with frame_src; with an empty mask every decision gate is closed anyway, and a source VF at or
+# above NUM_VF selects no group. The compare on the encoded pick_vf (the stage's first form) waited for the
+# encoder: on r14 it left setup 581.7 ps short. This form reads the mask and frame_src registers directly:
+#   bit    the mask bit at frame_src, from the four bits of frame_src's nibble, each picked out of 24 nibbles by
+#          the decoded group (frame_src[6:4]) and nibble (frame_src[3:2]), then by frame_src[1:0]
+#   below  no set bit under frame_src inside its nibble
+#   lower  every nibble under frame_src's nibble empty: the groups under its group, and the nibbles under it in
+#          its group, from the nibbles' AND of inverted mask bits that the mask test already has
+# Each scan flop has only QN, so the mask and frame_src nets carry the inverted values.
 set consume_gate [[lindex [dict get $qualifiers consume] 1] getInst]
 set loop_place [centre $consume_gate]
 
-# Make the CONTROL flop first, so that the loop can read it
-# Synthesis names the frame_src and frame_lb registers after the descriptor outputs that they drive (desc_src,
-# desc_lb). Every axil_clk leaf lies far from the decision gates, so the flop sits at the leaf nearest the frame_lb
-# register, and the two meet in one gate there.
+set num_vf 0
+while {[dict exists $registers "u_pick.mask\[$num_vf\]"]} { incr num_vf }
+if {$num_vf != 96} {
+  utl::error FLW 948 "eco_functional: $num_vf mask registers, the patch is drawn for 96"
+}
+set mask_n {}
+for {set bit 0} {$bit < $num_vf} {incr bit} {
+  lappend mask_n [inverted "u_pick.mask\[$bit\]"]
+}
+set src_n {}
+for {set bit 0} {$bit < 7} {incr bit} {
+  lappend src_n [inverted "u_pick.desc_src\[$bit\]"]
+}
+
+# The frame_src and frame_lb registers: synthesis names them after the descriptor outputs that they drive
+# (desc_src, desc_lb). On r16 they sit by the descriptor's consumers, some 115 um from the mask registers, and the
+# wire from them to the loop's decodes took 160 ps of the suppression's path (run r16f4). MCR_ECO_MOVE_FRAME=1 moves
+# these eight registers beside the loop, each on its own clock leaf, so that the tree keeps its cells, places and
+# sinks; on r16 (run r16f3) the leaf wires that this stretches gave them 199 ps of clock slew and 46 fF of load on
+# their outputs, and setup read -373.2 ps, so by default the registers stay and repeaters drive the wires.
+set move_frame [expr {[info exists ::env(MCR_ECO_MOVE_FRAME)] ? $::env(MCR_ECO_MOVE_FRAME) : 0}]
 set frame_lb [register u_pick.desc_lb]
-set leaf [nearest_leaf [centre $frame_lb]]
-set control [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_L] $control_name]
+set frame_registers [list $frame_lb]
+for {set bit 0} {$bit < 7} {incr bit} {
+  lappend frame_registers [register "u_pick.desc_src\[$bit\]"]
+}
+set moved_cells {}
+if {$move_frame} {
+  lassign $loop_place loop_x loop_y
+  foreach reg $frame_registers {
+    $reg setLocation [expr {$loop_x - 3000}] $loop_y
+    $reg setPlacementStatus PLACED
+    lappend moved_cells $reg
+    foreach iterm [$reg getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  puts "eco_functional: frame_src and frame_lb registers moved beside the loop"
+}
+
+# Make the CONTROL flop, so that the loop can read it
+# Every axil_clk leaf lies far from the decision gates, so the flop sits at the leaf nearest the frame_lb
+# register's place in the base, and its QN drives the wire to the loop's enable.
+set leaf [nearest_leaf [centre [[lindex [dict get $qualifiers consume] 1] getInst]]]
+if {!$move_frame} {
+  set leaf [nearest_leaf [centre $frame_lb]]
+}
+# The flop's QN reaches the loop's enable, the write hold and the read path, so it is the strongest scan flop.
+set control [odb::dbInst_create $block [$db findMaster SDFHx4_ASAP7_75t_L] $control_name]
 set control_out [odb::dbNet_create $block u_regs.loopback_suppress_n]
 [$control findITerm QN] connect $control_out
 $control setLocation {*}[centre $leaf]
 $control setPlacementStatus PLACED
 lappend added $control
-
-# Compare with the frame's source VF, each bit beside the cell that drives pick_vf
-# frame_src is held inverted, so XOR gives 1 on equal bits.
-set matches {}
-for {set bit 0} {$bit < 7} {incr bit} {
-  lappend matches [add_gate XOR2x2_ASAP7_75t_SL u_pick.suppress_match_$bit [driver_centroid [lindex $pick_vf $bit]] \
-    [list A [lindex $pick_vf $bit] B [inverted "u_pick.desc_src\[$bit\]"]]]
+if {$move_frame} {
+  set enable [add_gate NOR2x2_ASAP7_75t_SL u_pick.suppress_enable $loop_place \
+    [list A [[$frame_lb findITerm QN] getNet] B $control_out]]
+} else {
+  set enable_here [add_gate NOR2x2_ASAP7_75t_SL u_pick.suppress_enable [centre $frame_lb] \
+    [list A [[$frame_lb findITerm QN] getNet] B $control_out]]
+  lassign [centre $frame_lb] lb_x lb_y
+  set enable [add_gate BUFx6f_ASAP7_75t_SL u_pick.suppress_enable_far \
+    [list [expr {($lb_x + [lindex $loop_place 0]) / 2}] [expr {($lb_y + [lindex $loop_place 1]) / 2}]] [list A $enable_here]]
 }
-set match_low [add_gate AND4x1_ASAP7_75t_SL u_pick.suppress_match_low [driver_centroid [lrange $matches 0 3]] \
-  [list A [lindex $matches 0] B [lindex $matches 1] C [lindex $matches 2] D [lindex $matches 3]]]
-set match_high [add_gate AND3x1_ASAP7_75t_SL u_pick.suppress_match_high [driver_centroid [lrange $matches 4 6]] \
-  [list A [lindex $matches 4] B [lindex $matches 5] C [lindex $matches 6]]]
-set enable [add_gate NOR2x2_ASAP7_75t_SL u_pick.suppress_enable [centre $frame_lb] \
-  [list A [[$frame_lb findITerm QN] getNet] B $control_out]]
-set keep [add_gate NAND3x2_ASAP7_75t_SL u_pick.suppress_keep $loop_place \
-  [list A $match_low B $match_high C $enable]]
 
-# Gate each qualifier behind its decision gate, with a gate of the same size for the same loads
-# The qualifier nets are dont_touch from the floorplan on, so that buffer removal keeps them apart; the flag is
-# lifted for the edit, and the decided nets get it too.
+# frame_src in both polarities beside the loop, and its decodes there
+set src_place $loop_place
+set src {}
+if {$move_frame} {
+  for {set bit 0} {$bit < 7} {incr bit} {
+    lappend src [add_gate INVx3_ASAP7_75t_SL u_pick.suppress_src_$bit $loop_place [list A [lindex $src_n $bit]]]
+  }
+} else {
+  # A strong inverter beside each register and a buffer halfway drive the wire to the loop, where an inverter
+  # makes the other polarity.
+  set src_far_n {}
+  for {set bit 0} {$bit < 7} {incr bit} {
+    set register_place [driver_centroid [list [lindex $src_n $bit]]]
+    set halfway [list [expr {([lindex $register_place 0] + [lindex $loop_place 0]) / 2}] \
+      [expr {([lindex $register_place 1] + [lindex $loop_place 1]) / 2}]]
+    set near [add_gate INVx4_ASAP7_75t_SL u_pick.suppress_src_$bit $register_place [list A [lindex $src_n $bit]]]
+    set far [add_gate BUFx4f_ASAP7_75t_SL u_pick.suppress_src_far_$bit $halfway [list A $near]]
+    lappend src $far
+    lappend src_far_n [add_gate INVx3_ASAP7_75t_SL u_pick.suppress_src_n_$bit $loop_place [list A $far]]
+  }
+  set src_n $src_far_n
+}
+proc literal {bit value} {
+  return [expr {$value ? [lindex $::src $bit] : [lindex $::src_n $bit]}]
+}
+# Two copies of each group and nibble decode, one for bits 0 and 1 of the nibble and one for bits 2 and 3, so that
+# none drives more than 17 loads
+foreach copy {0 1} suffix {{} _b} {
+  set group_select_$copy {}
+  for {set group 0} {$group < 6} {incr group} {
+    lappend group_select_$copy [add_gate AND3x4_ASAP7_75t_SL u_pick.suppress_group_$group$suffix $src_place \
+      [list A [literal 6 [expr {($group >> 2) & 1}]] B [literal 5 [expr {($group >> 1) & 1}]] C [literal 4 [expr {$group & 1}]]]]
+  }
+  set nibble_select_$copy {}
+  for {set nibble 0} {$nibble < 4} {incr nibble} {
+    lappend nibble_select_$copy [add_gate AND2x4_ASAP7_75t_SL u_pick.suppress_nibble_$nibble$suffix $src_place \
+      [list A [literal 3 [expr {($nibble >> 1) & 1}]] B [literal 2 [expr {$nibble & 1}]]]]
+  }
+}
+set group_select $group_select_0
+set nibble_select $nibble_select_0
+set bit_select {}
+for {set index 0} {$index < 4} {incr index} {
+  lappend bit_select [add_gate AND2x2_ASAP7_75t_SL u_pick.suppress_bit_$index $src_place \
+    [list A [literal 1 [expr {($index >> 1) & 1}]] B [literal 0 [expr {$index & 1}]]]]
+}
+
+# Each bit of frame_src's nibble, inverted: AND-OR of the 24 nibbles' bits with their group and nibble decodes
+set picked_n {}
+for {set index 0} {$index < 4} {incr index} {
+  set terms {}
+  for {set nibble_index 0} {$nibble_index < 24} {incr nibble_index} {
+    lappend terms [list [lindex [set group_select_[expr {$index / 2}]] [expr {$nibble_index / 4}]] \
+      [lindex [set nibble_select_[expr {$index / 2}]] [expr {$nibble_index % 4}]] \
+      [lindex $mask_n [expr {4 * $nibble_index + $index}]]]
+  }
+  set partial {}
+  for {set first 0} {$first < 24} {incr first 3} {
+    set inputs {}
+    foreach term [lrange $terms $first [expr {$first + 2}]] letter {A B C} {
+      lassign $term group nibble bit
+      lappend inputs ${letter}1 $group ${letter}2 $nibble ${letter}3 $bit
+    }
+    lappend partial [add_gate AO333x2_ASAP7_75t_SL u_pick.suppress_pick_${index}_[expr {$first / 3}] \
+      [driver_centroid [lmap term [lrange $terms $first [expr {$first + 2}]] {lindex $term 2}]] $inputs]
+  }
+  set none_a [add_gate NOR3x2_ASAP7_75t_SL u_pick.suppress_pick_${index}_a [driver_centroid $partial] \
+    [list A [lindex $partial 0] B [lindex $partial 1] C [lindex $partial 2]]]
+  set none_b [add_gate NOR3x2_ASAP7_75t_SL u_pick.suppress_pick_${index}_b [driver_centroid $partial] \
+    [list A [lindex $partial 3] B [lindex $partial 4] C [lindex $partial 5]]]
+  set none_c [add_gate NOR2x2_ASAP7_75t_SL u_pick.suppress_pick_${index}_c [driver_centroid $partial] \
+    [list A [lindex $partial 6] B [lindex $partial 7]]]
+  lappend picked_n [add_gate NAND3x2_ASAP7_75t_SL u_pick.suppress_pick_$index $loop_place \
+    [list A $none_a B $none_b C $none_c]]
+}
+
+# The mask bit at frame_src (the AND of two AOI22, each 1 unless its selected bit is set), and no set bit under it
+# in the nibble: bit k is clear or lies at or above frame_src[1:0]
+set set_low [add_gate AOI22x1_ASAP7_75t_SL u_pick.suppress_set_low $loop_place \
+  [list A1 [lindex $bit_select 0] A2 [lindex $picked_n 0] B1 [lindex $bit_select 1] B2 [lindex $picked_n 1]]]
+set set_high [add_gate AOI22x1_ASAP7_75t_SL u_pick.suppress_set_high $loop_place \
+  [list A1 [lindex $bit_select 2] A2 [lindex $picked_n 2] B1 [lindex $bit_select 3] B2 [lindex $picked_n 3]]]
+set at_most_2 [add_gate NAND2x2_ASAP7_75t_SL u_pick.suppress_bit_at_most_2 $src_place \
+  [list A [lindex $src 1] B [lindex $src 0]]]
+set below_clear [add_gate OA222x2_ASAP7_75t_SL u_pick.suppress_below $loop_place \
+  [list A1 [lindex $picked_n 0] A2 [lindex $bit_select 0] B1 [lindex $picked_n 1] B2 [lindex $src_n 1] \
+        C1 [lindex $picked_n 2] C2 $at_most_2]]
+set first_n [add_gate NAND3x2_ASAP7_75t_SL u_pick.suppress_first_n $loop_place \
+  [list A $set_low B $set_high C $below_clear]]
+
+# Nibble empties: the mask test's AND4 of a nibble's four inverted bits where it has one, else a new AND4
+proc nibble_empty {nibble_index} {
+  set bits [lrange $::mask_n [expr {4 * $nibble_index}] [expr {4 * $nibble_index + 3}]]
+  set names [lsort [lmap net $bits {$net getName}]]
+  foreach iterm [[lindex $bits 0] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match AND4x* [[$inst getMaster] getName]] || [lsearch $::added $inst] >= 0} { continue }
+    set inputs {}
+    foreach pin {A B C D} {
+      lappend inputs [[[$inst findITerm $pin] getNet] getName]
+    }
+    if {[lsort $inputs] eq $names} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  incr ::nibbles_added
+  return [add_gate AND4x1_ASAP7_75t_SL u_pick.suppress_nibble_empty_$nibble_index [driver_centroid $bits] \
+    [list A [lindex $bits 0] B [lindex $bits 1] C [lindex $bits 2] D [lindex $bits 3]]]
+}
+set nibbles_added 0
+set nibble_empty {}
+for {set nibble_index 0} {$nibble_index < 24} {incr nibble_index} {
+  lappend nibble_empty [nibble_empty $nibble_index]
+}
+puts "eco_functional: nibble empties, [expr {24 - $nibbles_added}] from the mask test and $nibbles_added new"
+
+# Groups under frame_src's group: group g must be empty unless frame_src[6:4] <= g
+set group_empty {}
+for {set group 0} {$group < 5} {incr group} {
+  set quad [lrange $nibble_empty [expr {4 * $group}] [expr {4 * $group + 3}]]
+  lappend group_empty [add_gate AND4x1_ASAP7_75t_SL u_pick.suppress_group_empty_$group [driver_centroid $quad] \
+    [list A [lindex $quad 0] B [lindex $quad 1] C [lindex $quad 2] D [lindex $quad 3]]]
+}
+set group_at_most_1 [add_gate AND2x2_ASAP7_75t_SL u_pick.suppress_group_at_most_1 $src_place \
+  [list A [lindex $src_n 6] B [lindex $src_n 5]]]
+set group_at_most_2 [add_gate AOI21x1_ASAP7_75t_SL u_pick.suppress_group_at_most_2 $src_place \
+  [list A1 [lindex $src 5] A2 [lindex $src 4] B [lindex $src 6]]]
+set group_at_most_4 [add_gate OAI21x1_ASAP7_75t_SL u_pick.suppress_group_at_most_4 $src_place \
+  [list A1 [lindex $src 5] A2 [lindex $src 4] B [lindex $src 6]]]
+set group_at_most [list [lindex $group_select 0] $group_at_most_1 $group_at_most_2 [lindex $src_n 6] $group_at_most_4]
+set lower_groups_a [add_gate OA22x2_ASAP7_75t_SL u_pick.suppress_lower_groups_a $loop_place \
+  [list A1 [lindex $group_empty 0] A2 [lindex $group_at_most 0] B1 [lindex $group_empty 1] B2 [lindex $group_at_most 1]]]
+set lower_groups_b [add_gate OA22x2_ASAP7_75t_SL u_pick.suppress_lower_groups_b $loop_place \
+  [list A1 [lindex $group_empty 2] A2 [lindex $group_at_most 2] B1 [lindex $group_empty 3] B2 [lindex $group_at_most 3]]]
+set lower_groups_c [add_gate OR2x2_ASAP7_75t_SL u_pick.suppress_lower_groups_c $loop_place \
+  [list A [lindex $group_empty 4] B [lindex $group_at_most 4]]]
+
+# Nibbles under frame_src's nibble in its group: nibble n must be empty unless frame_src[3:2] <= n
+set nibble_at_most_2 [add_gate NAND2x2_ASAP7_75t_SL u_pick.suppress_nibble_at_most_2 $src_place \
+  [list A [lindex $src 3] B [lindex $src 2]]]
+set lower_in_group {}
+for {set group 0} {$group < 6} {incr group} {
+  set base [expr {4 * $group}]
+  lappend lower_in_group [add_gate OA222x2_ASAP7_75t_SL u_pick.suppress_lower_nibbles_$group \
+    [driver_centroid [lrange $nibble_empty $base [expr {$base + 2}]]] \
+    [list A1 [lindex $nibble_empty $base] A2 [lindex $nibble_select 0] \
+          B1 [lindex $nibble_empty [expr {$base + 1}]] B2 [lindex $src_n 3] \
+          C1 [lindex $nibble_empty [expr {$base + 2}]] C2 $nibble_at_most_2]]
+}
+set lower_nibbles_a [add_gate AO222x2_ASAP7_75t_SL u_pick.suppress_lower_nibbles_a $loop_place \
+  [list A1 [lindex $group_select 0] A2 [lindex $lower_in_group 0] B1 [lindex $group_select 1] B2 [lindex $lower_in_group 1] \
+        C1 [lindex $group_select 2] C2 [lindex $lower_in_group 2]]]
+set lower_nibbles_b [add_gate AO222x2_ASAP7_75t_SL u_pick.suppress_lower_nibbles_b $loop_place \
+  [list A1 [lindex $group_select 3] A2 [lindex $lower_in_group 3] B1 [lindex $group_select 4] B2 [lindex $lower_in_group 4] \
+        C1 [lindex $group_select 5] C2 [lindex $lower_in_group 5]]]
+set lower_nibbles [add_gate OR2x2_ASAP7_75t_SL u_pick.suppress_lower_nibbles $loop_place \
+  [list A $lower_nibbles_a B $lower_nibbles_b]]
+
+set armed [add_gate AND5x1_ASAP7_75t_SL u_pick.suppress_armed $loop_place \
+  [list A $lower_groups_a B $lower_groups_b C $lower_groups_c D $lower_nibbles E $enable]]
+set armed_n [add_gate INVx2_ASAP7_75t_SL u_pick.suppress_armed_n $loop_place [list A $armed]]
+
+# Gate each decision gate's earlier input, so that the qualifier nets keep their drivers and loads
+# Each gate is an AND of its two inputs, so either input may carry the suppression.
 foreach gate {consume push drop} {
   lassign [dict get $qualifiers $gate] net driver
-  $net setDoNotTouch 0
-  set decided [odb::dbNet_create $block u_pick.${gate}_decided]
-  $driver connect $decided
-  dict set touched [$decided getName] 1
-  add_gate [[[$driver getInst] getMaster] getName] u_pick.${gate}_keep [centre [$driver getInst]] \
-    [list A $decided B $keep] $net
-  $net setDoNotTouch 1
-  $decided setDoNotTouch 1
+  set gate_inst [$driver getInst]
+  if {![string match AND2x* [[$gate_inst getMaster] getName]]} {
+    utl::error FLW 949 "eco_functional: u_pick.u_${gate}_gate is [[$gate_inst getMaster] getName], not an AND2"
+  }
+  set chosen ""
+  foreach pin {A B} {
+    set path [lindex [find_timing_paths -through [get_nets [[[$gate_inst findITerm $pin] getNet] getName]] -path_delay max] 0]
+    set slack [get_property $path slack]
+    if {$chosen eq "" || $slack > $chosen_slack} {
+      set chosen $pin
+      set chosen_slack $slack
+    }
+  }
+  set input [$gate_inst findITerm $chosen]
+  set decided [[$input getNet] getName]
+  # kept = input & ~(first & armed), in one OA21 so that the late first_n meets the gate after one cell
+  set kept [add_gate OA21x2_ASAP7_75t_SL u_pick.${gate}_keep [centre $gate_inst] \
+    [list A1 $first_n A2 $armed_n B [$input getNet]]]
+  $input connect $kept
+  dict set touched [$kept getName] 1
+  puts [format "eco_functional: %s gate input %s (%s, %.1f ps of slack) now through u_pick.%s_keep" \
+    $gate $chosen $decided $chosen_slack $gate]
 }
 
 # --- Register file: CONTROL write and read ---------------------------------------------------------------------
@@ -288,10 +505,11 @@ add_gate OR2x2_ASAP7_75t_L u_regs.control_read_merge $read_place [list A $read_n
 # --- CONTROL flop: on its axil_clk leaf and into an axil_clk chain --------------------------------------------
 [$control findITerm D] connect $next
 
-# Legalize with every existing cell locked
+# Legalize with every existing cell locked, except the registers that the stage moves
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+      && [lsearch $moved_cells $inst] < 0} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -376,7 +594,16 @@ if {$gates > 150 || $moved + $resized > 300} {
   utl::error FLW 946 "eco_functional: the change exceeds 150 gates or 300 moved and resized cells"
 }
 
-# Time the new and changed nets on the scaled placement estimate
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Time the new and changed nets on the scaled placement estimate, once the incremental global route has ended:
+# inside it the estimate left out the wires' resistance, and on r16 (run r16f1) it read a path with a 115 um wire
+# 225 ps better than a new session on the same placement did.
+# The extraction is read again first: timed without that, on the same placement, r16f2 read -30.3 ps where a new
+# session read -185.2 ps.
+foreach corner {slow fast} {
+  read_spef -reduce -corner $corner $::env(MCR_ECO_SPEF)
+}
 set estimated 0
 foreach name [dict keys $touched] {
   set net [sta::find_net $name]
@@ -396,19 +623,69 @@ foreach gate {consume push drop} {
   report_checks -through [get_nets [[lindex [dict get $qualifiers $gate] 0] getName]] -path_delay max -corner slow \
     -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/eco_functional_${gate}.rpt
 }
-foreach net $pick_vf {
-  set driver [net_driver $net]
-  lassign [centre [$driver getInst]] x y
-  puts [format "eco_functional: pick_vf %s from %s at (%.1f, %.1f) um, %d loads" [$net getName] [[$driver getInst] getName] \
-    [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {[llength [$net getITerms]] - 1}]]
-}
+report_checks -through [get_nets u_pick.suppress_first_n_net] -path_delay max -corner slow -fields {slew cap fanout} -digits 1 \
+  > $::env(REPORTS_DIR)/eco_functional_suppress.rpt
 foreach pin [list $control_name/D $control_name/QN] {
   set path [lindex [find_timing_paths -through [get_pins $pin] -path_delay max -corner slow] 0]
   puts [format "eco_functional: placed, through %s setup slack %.1f ps at %s" $pin [get_property $path slack] \
     [get_full_name [get_property $path endpoint]]]
 }
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# --- Threshold swaps on the failing paths, outside incremental routing -------------------------------------------
+# An LVT cell and its SLVT twin share footprint, pins and wires, so a swap needs no routing; the ECO may change at
+# most 300 existing cells in all. MCR_ECO_SWAPS sets how many of them may be swapped (0 leaves the step out).
+# Flops and the clock tree keep their threshold, as in the ECO stage.
+set swap_budget [expr {[info exists ::env(MCR_ECO_SWAPS)] ? $::env(MCR_ECO_SWAPS) : 0}]
+set swap_budget [expr {min($swap_budget, 300 - $moved - $resized)}]
+set swapped 0
+proc slvt_twin {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} { return "" }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $twin]} { return "" }
+  }
+  return [lindex [get_lib_cells -quiet */$twin] 0]
+}
+proc estimate_touched {} {
+  foreach name [dict keys $::touched] {
+    set net [sta::find_net $name]
+    if {$net ne "NULL"} { est::estimate_parasitic_net $net }
+  }
+}
+for {set pass 1} {$pass <= 12 && $swapped < $swap_budget} {incr pass} {
+  set cells [dict create]
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -slack_max 5] {
+    foreach pin [[$path_end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [lsearch $added $inst] >= 0
+          || [string match mcr_* [$inst getName]] || [string match *u_icg* [$inst getName]]} { continue }
+      set twin [slvt_twin $inst]
+      if {$twin ne "" && [dict size $cells] + $swapped < $swap_budget} {
+        dict set cells [$inst getName] [list [$pin instance] $twin]
+      }
+    }
+  }
+  if {[dict size $cells] == 0} { break }
+  dict for {name swap} $cells {
+    replace_cell {*}$swap
+  }
+  foreach corner {slow fast} {
+    read_spef -reduce -corner $corner $::env(MCR_ECO_SPEF)
+  }
+  estimate_touched
+  incr swapped [dict size $cells]
+  puts [format "eco_functional: threshold swaps, pass %d: %d cells to SLVT, setup WNS %.1f ps, TNS %.1f ps" \
+    $pass [dict size $cells] [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
+}
+if {$swapped > 0} {
+  qualifier_report "swapped"
+}
+incr resized $swapped
+puts "eco_functional: $gates gates and 1 flop added, $moved existing cells moved, $resized resized ($swapped to SLVT)"
+if {$moved + $resized > 300} {
+  utl::error FLW 950 "eco_functional: the change moves or resizes more than 300 cells"
+}
 
 # --- Changed nets lose their wires, and detailed routing routes them --------------------------------------------
 set rerouted 0
