@@ -214,6 +214,14 @@ views:
 	done
 	@echo "views: done, $(VIEWS_DIR)"
 
+# Both revisions' views, each read back against its own sign-off run
+.PHONY: views-all
+views-all:
+	$(MAKE) --no-print-directory views views-check VIEWS_RESULTS=$(RESULTS) VIEWS_REVISION=base \
+	  VIEWS_SIGNOFF=$(CURDIR)/build/signoff/ulysses_mcr
+	$(MAKE) --no-print-directory views views-check VIEWS_RESULTS=$(ECO_FUNCTIONAL_RESULTS) VIEWS_REVISION=eco \
+	  VIEWS_SIGNOFF=$(CURDIR)/build/signoff/ulysses_mcr_eco
+
 # Read-back of the abstract and each corner's Liberty in a wrapper that places the block as a macro, with the
 # port slacks compared with sign-off's flat figures of the same database
 # Seen to fail on a copy of the r14 views with the slow corner's Liberty cut off halfway (STA-1866), one input's
