@@ -4,17 +4,24 @@ Ulysses-MCR integration guide
 Ulysses-MCR is one flat ASAP7 block with 12 SRAM macros, and the chip holds two
 instances of it, one for each 200 Gb/s port. This guide is for you if you place
 those instances, route to them and time them at the top. Every figure comes
-from run r14 (routed layout before the ECO stage) unless a row names another
-run. The ports and registers themselves are given in the Ulysses-MCR interface
-document.
+from run r16, the signed-off base revision, unless a row names another run.
+Release 1.0's run r17 rebuilt the same base layout from a clean checkout, with
+equal database checksums at every stage, and signed it off with the same
+figures. The ports and registers themselves are given in the Ulysses-MCR
+interface document.
 
 Views
 -----
 
 ``make views`` writes the views of one routed revision into
 ``build/views/REVISION``. ``VIEWS_RESULTS`` names the routed results (the base
-variant's by default) and ``VIEWS_REVISION`` the folder. The r14 views were
-made with ``VIEWS_RESULTS`` on r14's routed results and ``VIEWS_REVISION=r14``.
+variant's by default) and ``VIEWS_REVISION`` the folder. The r16 views were
+made with ``VIEWS_RESULTS`` on r16's routed results and ``VIEWS_REVISION=r16``.
+For release 1.0, ``make views-all`` in run r17 built ``build/views/base`` and
+``build/views/eco`` and read each back against its own sign-off run: both pass
+at SS, TT and FF. The base views' differences from sign-off equal r16's, and the
+ECO views' lie within 0.3 ps of them (input setup +42.6 ps at SS, median over
+the ports).
 
 ==================================  ===============================================
 File                                Content
@@ -34,7 +41,7 @@ sdc/func.sdc, sdc/shift.sdc         the block's constraints of each mode, with t
 Each Liberty file was written in an OpenROAD session of its own with only that
 corner's cells loaded, from the functional constraints without
 ``set_driving_cell``. A driving cell on the clock port would otherwise enter
-every arc. For r14 the parasitics are sign-off's own extraction of the same
+every arc. For r16 the parasitics are sign-off's own extraction of the same
 database. For a database that sign-off has not read, the target extracts with
 the platform's rules instead, which are one set for all three corners.
 
@@ -81,7 +88,7 @@ budget after that edge and must not change before it (every minimum is 0). An
 output changes no earlier than that edge and is stable at its pin the budget
 ahead of the next one, so your capturing path may take the whole budget. The
 right-hand columns give the block's worst slack at its ports in sign-off of
-r14, setup at the slow corner and hold at the fast corner.
+r16, setup at the slow corner and hold at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -97,44 +104,44 @@ r14, setup at the slow corner and hold at the fast corner.
      - core_clk
      - 400
      - 543
-     - 71.1 / 337.8
-     - 19.9 / 74.4
+     - 93.0 / 377.0
+     - 14.1 / 52.6
    * - m_axis_* (egress)
      - core_clk
      - 450
      - 493
-     - 112.9 / 270.4
-     - 26.9 / 42.6
+     - 69.0 / 268.1
+     - 27.4 / 41.2
    * - cr_* (credit return)
      - core_clk
      - 500
      - 443
-     - 146.3 / 264.7
-     - 20.9 / 56.8
+     - 154.5 / 267.2
+     - 18.1 / 57.0
    * - s_axil_* (registers)
      - axil_clk
      - 750
      - 1,136
-     - 726.0 / 796.9
-     - 8.4 / 44.5
+     - 767.4 / 901.7
+     - 11.1 / 44.3
    * - core_rst_n
      - core_clk
      - 400
      - 543
-     - 338.5
-     - 20.7
+     - 318.4
+     - 23.2
    * - axil_rst_n
      - axil_clk
      - 400
      - 1,486
-     - 1,256.5
-     - 30.6
+     - 1,273.9
+     - 19.5
    * - scan_en, scan_in[14:0], scan_out[14:0]
      - core_clk
      - 400 in, 450 out
      - 543 / 493
-     - 221.2 / 80.0
-     - 19.1 / 85.1
+     - 232.0 / 105.7
+     - 4.4 / 78.8
    * - scan_in[15], scan_out[15]
      - axil_clk
      - 400 in, 450 out
@@ -155,37 +162,38 @@ Both clocks enter at the south-west corner. axil_clk is core_clk divided by
 two at the top, and the block expects the two rising edges to arrive together
 at its clock pins. The paths between the two clocks are timed as ordinary
 paths, without synchronizers, so the skew between the two pins is limited by
-their worst crossing slacks in sign-off of r14:
+their worst crossing slacks in sign-off of r16:
 
 =======  =================  ================  =================  ================
 Corner   axil to core,      axil to core,     core to axil,      core to axil,
          setup (ps)         hold (ps)         setup (ps)         hold (ps)
 =======  =================  ================  =================  ================
-SS       4.3                94.5              225.9              31.1
-TT       280.4              51.0              418.7              19.9
-FF       420.0              20.1              497.5              9.5
+SS       54.0               92.5              172.1              42.6
+TT       294.0              50.1              379.7              26.5
+FF       420.7              19.9              485.9              16.5
 =======  =================  ================  =================  ================
 
 A late axil_clk eats into the axil-to-core setup and the core-to-axil hold, and
 an early one into the other two. axil_clk must therefore arrive at its pin no
-more than 4.3 ps after core_clk (slow corner, the setup path from
-``u_regs.gt_reg_group[3]`` to ``u_regs.core_result[6]``) and no more than
-20.1 ps before it (fast corner, the hold path into the group table macro). The
-slow corner's bound is the tighter, so match the divider's clock-to-output in
-your axil_clk tree at that corner. These figures are sign-off's, from the
-registers' and macros' endpoints and from the setup report for the clock gates.
+more than 16.5 ps after core_clk (fast corner, the hold path from
+``u_regs.core_result[105]`` to ``u_regs.g_data[3].word[9]``) and no more than
+19.9 ps before it (fast corner, the hold path into the drop counter macro).
+Both bounds come from hold at the fast corner, so match the divider's
+clock-to-output in your axil_clk tree at that corner. These figures are
+sign-off's, from the registers' and macros' endpoints and from the setup report
+for the clock gates.
 
-Balance your clock tree to the block's mean insertion delay (r14), which is
-also the point from which the port budgets count. The latest sink lies 27 to
-40 ps later.
+Balance your clock tree to the block's mean insertion delay (r16), which is
+also the point from which the port budgets count. The latest sink lies 28 to
+42 ps later on core_clk and 22 to 36 ps later on axil_clk.
 
 =======  ====================  ====================  ===================  ===================
 Corner   core_clk mean (ps)    axil_clk mean (ps)    core_clk latest      axil_clk latest
                                                      (ps)                 (ps)
 =======  ====================  ====================  ===================  ===================
-SS       261.8                 263.8                 301.4                296.9
-TT       209.6                 206.7                 240.6                231.3
-FF       182.5                 176.7                 209.8                197.2
+SS       263.3                 265.2                 304.9                301.2
+TT       211.0                 207.8                 243.9                234.6
+FF       183.7                 177.7                 211.7                199.4
 =======  ====================  ====================  ===================  ===================
 
 The mean figures are sign-off's reference arrivals and the views' own
@@ -196,7 +204,7 @@ macros' clock pins.
 For scan shift you drive the same undivided 100 MHz clock on both clock pins,
 with the divider bypassed, and scan_en high. Setup then has more than 5.5 ns of
 slack (sign-off, slow corner), and only the hold bounds apply: axil_clk at most
-9.5 ps after core_clk and at most 20.1 ps before it.
+16.5 ps after core_clk and at most 19.9 ps before it.
 
 Timing from the views
 ---------------------
@@ -209,29 +217,29 @@ the block's clock pins with no latency of your own for the block.
 The models carry no on-chip variation of the block's inside, because
 ``write_timing_model`` sets the derates aside. With 5% derates at the top, the
 read-back check gives these differences from sign-off's flat figures (views
-minus sign-off, median over the ports of each kind, r14 views against r14
+minus sign-off, median over the ports of each kind, r16 views against r16
 sign-off):
 
 =======  ===============  ==============  ================  ===============
 Corner   Input setup      Input hold      Output setup      Output hold
 =======  ===============  ==============  ================  ===============
-SS       +41.8 ps         +41.4 ps        -30.0 ps          +7.0 ps
-TT       +32.6 ps         +32.3 ps        -22.8 ps          +3.5 ps
-FF       +26.8 ps         +26.9 ps        -17.8 ps          +2.3 ps
+SS       +42.3 ps         +41.8 ps        -30.5 ps          +6.6 ps
+TT       +32.8 ps         +32.5 ps        -22.9 ps          +3.5 ps
+FF       +27.6 ps         +27.7 ps        -18.5 ps          +1.5 ps
 =======  ===============  ==============  ================  ===============
 
 The inputs read better from the views than in sign-off by about a sixth of the
 insertion delay, because the derates on the block's clock tree, on its input
 logic and on the reference register are missing. Keep that much margin at the
-block's inputs at each corner. At the fast corner the views show 31.9 ps of
-hold at the inputs where sign-off has 8.4 ps, so keep at least that difference
+block's inputs at each corner. At the fast corner the views show 29.9 ps of
+hold at the inputs where sign-off has 4.4 ps, so keep at least that difference
 in hand when you repair hold at the top. The outputs read worse for setup,
-which is safe. For hold they read up to 11 ps better at the slow corner and up
-to 4 ps better at the fast corner, because each output arc is the latest
+which is safe. For hold they read up to 10 ps better at the slow corner and up
+to 3 ps better at the fast corner, because each output arc is the latest
 clock-to-output.
 
-The views do not model the block's internal paths (its setup miss of 16.1 ps at
-the slow corner stays in the block), crosstalk, the on-chip variation and
+The views do not model the block's internal paths (in sign-off they meet setup
+with 11.0 ps to spare at the slow corner), crosstalk, the on-chip variation and
 reconvergence credit of the block's clock tree, the effect of your input slew
 on the block's first stage (the input checks are single values), the earliest
 clock-to-output (each output arc is the latest), the shift mode or power.
@@ -266,17 +274,19 @@ The block has 16 chains of SDFH scan flops, each in one clock domain. Each
 chain starts at ``scan_in[k]`` and ends at ``scan_out[k]``. The SDFHx1 has only
 an inverted output, so some chains invert.
 
-=======  ==========  ======================  ===============
+=======  ==========  ======================  ======================
 Chains   Clock       Flops each              Inverting
-=======  ==========  ======================  ===============
-0 to 14  core_clk    818, or 819 in chains   4, 9 and 14
-                     4, 9 and 14
+=======  ==========  ======================  ======================
+0 to 14  core_clk    819, or 820 in chains   0, 1, 3, 5, 6, 8, 10,
+                     2, 4, 7, 9, 12 and 14   11 and 13
 15       axil_clk    281                     yes
-=======  ==========  ======================  ===============
+=======  ==========  ======================  ======================
 
-These lengths are from the project's scan check on r14. A full load takes 819
-shift cycles. The ECO revision's extra flop and the chain that it joins will
-be given here once that revision is built.
+These lengths are from the project's scan check on r16, and r17 has the same
+layout. A full load takes 820 shift cycles. In the ECO revision the CONTROL
+flop joins chain 15 ahead of ``u_regs.core_wait``, so that chain holds 282
+flops and, since the new SDFHx1 inverts too, no longer inverts. The other
+chains are unchanged (project scan check on r17f).
 
 Power
 -----
@@ -298,26 +308,58 @@ Your grid must feed every one of the 24 M9 straps of each rail, at the block's
 across the north and south edges. The block's M8 straps are joined to its M9
 straps inside the block and need no feed of their own.
 
-Sign-off of r14 measured a static drop of 1.78% on VDD (12.5 mV) and 1.85% on
+Sign-off of r16 measured a static drop of 1.78% on VDD (12.5 mV) and 1.84% on
 VSS (12.9 mV) at the typical corner's 0.7 V. That figure assumes an ideal
 supply at each of the 24 M9 straps of each rail, with each 256x128 macro
 counted at 4 mW and each smaller macro at 1.5 mW. Of the 3% per rail that the
-specification allows, the block alone uses 59% on VDD and 62% on VSS. If the
+specification allows, the block alone uses 59% on VDD and 61% on VSS. If the
 chip keeps the same 3% from bump to cell, your grid may drop no more than 1.2%
-(8.5 mV) on VDD and 1.15% (8.1 mV) on VSS up to the block's M9 straps, and
+(8.5 mV) on VDD and 1.16% (8.1 mV) on VSS up to the block's M9 straps, and
 evenly across them.
 
 Revisions
 ---------
 
-==========  ==================================  =================================
-Revision    Content                             Views
-==========  ==================================  =================================
-r14         base revision, routed layout        ``build/views/r14``
-            before the ECO stage
-ECO         adds CONTROL bit 0                  to be built with ``make views``
-            (LOOPBACK_SUPPRESS)                 on the ECO stage's results
-==========  ==================================  =================================
+Release 1.0 holds two revisions of the block, both built by run r17 from one
+clean checkout.
 
-The differences between the two revisions at the ports, the clocks and the
-grid will be listed here once the ECO revision is built.
+==========  ==========================================  ======================
+Revision    Content                                     Views
+==========  ==========================================  ======================
+base        r17, the same layout as r16, signed off     ``build/views/base``
+ECO         r17f, the base layout with CONTROL bit 0    ``build/views/eco``
+            (LOOPBACK_SUPPRESS) added by the loopback
+            ECO; not signed off
+==========  ==========================================  ======================
+
+ID and CONFIG read the same in both revisions. To tell them apart, software
+writes 1 to CONTROL (0x008) and reads it back: the base revision ignores the
+write and reads 0, and the ECO revision reads 1. Write 0 again afterwards,
+because while the bit is set the ECO revision sends no copy of a loopback
+frame to the frame's own source VF. That decision still takes its cycle, but
+consumes no credit and counts no drop, and every other member of the group gets
+its copy or drop as before. The bit resets to 0 with axil_rst_n and keeps its
+value through a core reset, so the ECO revision behaves exactly as the base
+until software sets it (interface document, section Loopback suppression).
+
+The ECO revision has the base's outline, pins, pin order, power grid and clock
+tree, with the CONTROL flop as one more axil_clk sink, so this guide's
+placement, layers, budgets and power figures hold for both. Its sign-off of
+r17f differs from the base in these figures:
+
+===================================  ==================  ==================
+Figure (sign-off, slow corner        Base (r17)          ECO (r17f)
+unless stated)
+===================================  ==================  ==================
+Setup, func                          +11.0 ps            -177.4 ps
+Hold, fast corner                    +4.4 ps             +4.7 ps
+Mean insertion, core_clk / axil_clk  263.3 / 265.2 ps    263.8 / 266.2 ps
+Port skew, core_clk                  26.1 ps             26.5 ps
+Static drop, VDD / VSS               1.78% / 1.84%       1.78% / 1.84%
+Scan chain 15                        281 flops           282 flops
+===================================  ==================  ==================
+
+The ECO revision is not signed off. Its setup miss lies on paths inside the
+block, from the frame's source VF through the suppression into the credit
+bank, and 44 pins inside the block exceed the slew limit. Do not take it into
+the chip at 1.06 GHz.

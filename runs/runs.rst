@@ -45,6 +45,13 @@ r15    detailed routing of r15              route, 2nd                          
 r16    repair margin 55 ps at global rt.    global rt.  +55.3      0          +12.8      0                 23,109
 r16    detailed routing of r16              route       +11.0      0          +0.9       0         0       23,109
 r16s   whole sign-off run on r16 (routed)   sign-off    +11.0      0          +4.4       0         0       23,109
+r16f1  loopback ECO from the registers      placement   -245.6     -229,357
+r16f2  repeaters on the frame_src wires     placement   -185.2     -121,290
+r16f3  frame registers moved to the loop    placement   -373.2     -511,787
+r16f4  split decodes, OA21 gating           placement   -175.9     -108,067
+r16f5  r16f4 with 300 threshold swaps       placement   -148.7     -95,446
+r17    release: make signoff, both revs     sign-off    +11.0      0          +4.4       0         0       23,109
+r17f   loopback ECO on r17, routed          sign-off    -177.4     -139,948   +4.7       0         0
 =====  ===================================  ==========  =========  =========  =========  ========  ======  ==========
 
 Records, by title: Trial placement at 943 ps (r0 to r2); Clock tree trials
@@ -56,7 +63,8 @@ global routing); Scaled wire estimates, 2:1 die, scan output buffers and the
 egress counts (r12 routed, r13, r14 and its sign-off); Credit-bank gap between
 global and detailed routing (r14); ECO stage on r14 (r14e0, r14e2); Credit bank
 read ahead and the repair margin at global routing (r15, r16); Loopback
-suppression ECO on r14 (r14f). The DRC count
+suppression ECO on r14 (r14f); Loopback ECO on the signed-off base (r16f1 to
+r16f5, r17, r17f).The DRC count                        placement
 of r6 is the router's markers after its first pass, that of r7 and r8 after
 their tenth and that of r9 after its 43rd; none was the last. r9s is the
 sign-off run (slack from sign-off's timing, slow and fast corner; DRC count
@@ -78,5 +86,12 @@ machine's out-of-memory handler, and its DRC count is the router's after its
 second. r16s is the sign-off run of ``make signoff`` on r16's layout. The first
 failed only on the stale setup row; the second, after its removal, gave
 SIGNOFF PASS with the same figures. r14f gives the flow's final report on the
-ECO's extraction and its router's markers after the last pass. For r7 to r9 the slack is the flow's after its
+ECO's extraction and its router's markers after the last pass. r16f1 to r16f5
+stop before detailed routing and give the slow corner's setup slack on r16's
+extraction, with the scaled placement estimate on the nets that the ECO makes
+or changes. r17 is release 1.0's ``make signoff`` from a clean checkout of
+ec47e3c: its base layout has r16's database checksums at every stage, and the
+row gives its sign-off figures. r17f is the ECO revision that the same run
+built on r17's layout, with sign-off's figures and the DRC count of the ECO
+router's last pass. For r7 to r9 the slack is the flow's after its
 repair at the tree stage, since their global routing ran no repair.

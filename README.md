@@ -1,54 +1,69 @@
 # Ulysses-MCR
 
-Ulysses-MCR is the receive multicast and broadcast replication engine of one 200 Gb/s port of a 2x200GbE SmartNIC. It stores each frame from the L2 filter once in one of 16 staging slots, reads the frame's group bitmap, and makes one copy decision per cycle: each VF of the group with queue and ring credit gets a copy on the 512-bit egress stream, and each VF without credit gets a counted drop. It is one flat block in ASAP7 at 1.06 GHz (943 ps), with 12 SRAM macros, built twice on the chip.
+Ulysses-MCR is the receive multicast and broadcast replication engine of one 200 Gb/s port of a 2x200GbE SmartNIC. It stores each frame from the L2 filter once in one of 16 staging slots, reads the frame's group bitmap, and makes one copy decision per cycle: each VF of the group with queue and ring credit gets a copy on the 512-bit egress stream, and each VF without credit gets a counted drop. It is one flat block in ASAP7 at 1.06 GHz (943 ps), with 12 SRAM macros, built twice on the chip. The ECO revision adds one register bit, LOOPBACK_SUPPRESS (CONTROL bit 0), which stops a loopback frame's copy to its own source VF.
 
-![Routed layout of r16, standard cells coloured by unit, macros in grey, clock tree in black](runs/routed.png)
+![Routed layout of the base revision (r16, the same layout as r17), standard cells coloured by unit, macros in grey, clock tree in black](runs/routed.png)
 
-The base revision is signed off: `make signoff` on run r16 gives SIGNOFF PASS in both modes at every corner, and the project's own checks pass: scan shift through all 16 chains (12,572 flops), clock insertion delay and skew at every sink in both modes and all three corners, clock slew, SLVT share, utilization and outline, and the four-state reset simulation. r16 is the flow of commit a400e7e from synthesis to GDS in a clean clone; its sign-off ran after commit 4d31cb7, which removed the last pending row and changes nothing in the flow (runs record Credit bank read ahead and the repair margin at global routing). Setup meets 943 ps with +11.0 ps at the slow corner and hold +4.4 ps at the fast one, and DRC, LVS, IR drop, routing, clocks, electrical, equivalence, gate-level simulation and the function checks pass. The loopback ECO revision is specified, patched and tested at RTL; its stage on a routed layout, tried on r14, adds 30 gates and one flop and routes clean but misses setup by up to 581.7 ps, so the ECO revision is not signed off.
+## Release 1.0
+
+Release 1.0 is commit ec47e3c. Run r17 built both revisions from a clean checkout of it with `make signoff SIGNOFF_THREADS=8` (synthesis to global routing on 4 threads, detailed routing and the ECO stage on 10).
+
+| Revision | Sign-off command | Project checks | Signed off |
+|---|---|---|---|
+| Base (r17) | SIGNOFF PASS, 28 checks passed | PASS | yes |
+| ECO (r17f) | SIGNOFF FAIL: setup at the slow corner (-177.4 ps) and slew (44 pins); 27 checks passed | PASS | no |
+
+The base revision is signed off. r17's base layout is the same database as r16's at every stage (equal checksums from synthesis to the filled layout), and its sign-off figures equal r16's. The ECO revision is not signed off: it misses setup by 177.4 ps at the slow corner, on the paths from the frame's source VF through the suppression into the credit bank, after three different forms of the change (runs records Loopback suppression ECO on r14 and Loopback ECO on the signed-off base). What limits it is the base layout: consume_credit keeps 55.5 ps of slack before its fan-out into the credit bank, where the specification's ECO provision asks for enough slack for the compare, and the frame_src registers sit 115 um from the mask registers. The ECO also leaves 44 pins over the slew limit at the slow corner, on register-file nets that its CONTROL decode loads (section Open).
+
+The run was made in two steps in one clean clone: `make final` at commit 0b6358e built the base layout, and `make signoff` at ec47e3c found it up to date and ran everything after it. The commits between them change no input of the base flow (the Makefile's sign-off targets, the ECO stage and the ECO's patches).
 
 ## Targets and results
 
-Figures of the base revision come from run r16: the flow of commit a400e7e (RTL of commit 8fbb1a0), routed in a clean clone, its sign-off run (`make signoff`, `signoff run -j 8 signoff/ulysses_mcr.toml --record`) after commit 4d31cb7 on the same layout, and the own checks of that `make signoff`. `runs/signoff.csv` holds the sign-off figures. Earlier runs and their commits are in the runs table.
+Figures come from run r17 (commit ec47e3c); `runs/signoff.csv` holds both revisions' sign-off figures. Earlier runs and their commits are in the runs table.
 
-| Target | Specification | Measured (r16) |
-|---|---|---|
-| Setup, slow corner (SS 0.63 V 100 C) | no violation at 943 ps | +11.0 ps (func), u_credit_bank.port_vf[3] to decode_base[6]; TT +178.3 ps, FF +228.7 ps; shift mode +5.55 ns. r14 missed by 16.1 ps |
-| Hold | no violation | +4.4 ps at the fast corner (func and shift), +11.2 ps at TT, +14.6 ps at SS |
-| Copy decisions | 1.0 per cycle | 1.000 (bench, workload) |
-| Staging write | 200 Gb/s | 334.3 Gb/s (bench, workload) |
-| Staging read | 1.0 beat per cycle | 1.000 (bench, workload) |
-| Latency, group index to first descriptor | at most 7 cycles | 5 cycles (specification, section Latency; the bench compares the copy stream with the model cycle for cycle) |
-| Cells | about 48,000 | 56,477 after synthesis, 62,470 placed with the tree, repair and hold cells (77,241 at the first synthesis, NUM_VF 128) |
-| Starting utilization | 54% | 54.23% of the core in cells and macros (`make check-cells`) |
-| Outline | 2:1, east-west; die at most 43,148 um2 | die 293.76 x 146.88 um (43,147.5 um2), 2.000 to 1; core 285.12 x 142.56 um |
-| SLVT share | at most 28% of cells | 7.14%, 4,461 of 62,470 cells (`make check-cells`) |
-| Clock insertion delay and skew | at most 350 ps and 80 ps | core_clk 304.9 ps and 57.2 ps, axil_clk 301.2 ps and 39.3 ps at the slow corner, macro clock pins included; every mode and corner passes (`make check-clock-latency`); clock slew at most 70.2 ps |
-| Port skew | sign-off limits | core_clk 26.1 ps (at most 47.15), axil_clk 19.5 ps (at most 94.3) at the slow corner |
-| Static IR drop | at most 3% per rail | 1.78% on VDD, 1.84% on VSS |
-| Global routing | no overflow | 0 overflow, 803,687 um; M6 over the staging row 39% on average, 101% at the worst gcell |
-| Detailed routing | no marker | 0 markers after 6 passes; sign-off DRC clean over the 258 rules it judges, LVS passes |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control (1 set aside by rule, scan mode) |
-| Coverage | 90% of lines and branches | 99.9% of lines (811 of 812), 99.7% of branches (339 of 340) |
+| Target | Specification | Base (r17) | ECO (r17f) |
+|---|---|---|---|
+| Setup, slow corner (SS 0.63 V 100 C) | no violation at 943 ps | +11.0 ps (func), u_credit_bank.port_vf[3] to decode_base[6]; TT +178.3 ps, FF +228.7 ps; shift mode +5.55 ns | -177.4 ps (func), u_pick.desc_src[3] to u_credit_bank.decode_amount[3], 1,731 of 27,370 endpoints, TNS -139.9 ns; TT +64.9 ps, FF +186.5 ps; shift +5.55 ns |
+| Hold | no violation | +4.4 ps at the fast corner (func and shift), +11.2 ps at TT, +14.6 ps at SS | +4.7 ps at the fast corner, +11.5 ps at TT, +14.7 ps at SS |
+| The change | one flop and at most 150 gates; at most 300 existing cells moved or resized; clock tree, pins, pin order and outline frozen | | 145 gates and one flop (146 cells added), 0 moved, 300 resized (threshold swaps), 0 removed; frozen check passes with the CONTROL flop as the clock tree's one exception |
+| Function | matches the reference model cycle for cycle | bench 16 of 16 on the RTL, both netlists pass gate-level simulation | patched bench 16 of 16 on the patched RTL; gate-level simulation passes on the patched synthesis and the ECO netlist; equivalence with the patched synthesis passes |
+| Copy decisions | 1.0 per cycle | 1.000 (bench, workload) | 1.000 |
+| Staging write | 200 Gb/s | 334.3 Gb/s (bench, workload) | 334.3 Gb/s |
+| Staging read | 1.0 beat per cycle | 1.000 (bench, workload) | 1.000 |
+| Latency, group index to first descriptor | at most 7 cycles | 5 cycles (specification, section Latency; the bench compares the copy stream with the model cycle for cycle) | 5 cycles |
+| Cells | about 48,000 | 56,477 after synthesis, 62,470 placed with the tree, repair and hold cells | 57,576 in the patched synthesis, 62,616 placed |
+| Starting utilization | 54% | 54.23% of the core in cells and macros (`make check-cells`) | 54.23%, the base floorplan |
+| Outline | 2:1, east-west; die at most 43,148 um2 | die 293.76 x 146.88 um (43,147.5 um2), 2.000 to 1; core 285.12 x 142.56 um | unchanged (frozen) |
+| SLVT share | at most 28% of cells | 7.14%, 4,461 of 62,470 cells | 7.81%, 4,890 of 62,616 cells |
+| Clock insertion delay and skew | at most 350 ps and 80 ps | core_clk 304.9 ps and 57.2 ps, axil_clk 301.2 ps and 39.3 ps at the slow corner, macro clock pins included; every mode and corner passes; clock slew at most 70.2 ps | core_clk 305.7 ps and 58.1 ps, axil_clk 301.6 ps and 39.2 ps at the slow corner; every mode and corner passes; clock slew at most 70.2 ps |
+| Port skew | sign-off limits | core_clk 26.1 ps (at most 47.15), axil_clk 19.5 ps (at most 94.3) at the slow corner | core_clk 26.5 ps, axil_clk 19.7 ps |
+| Static IR drop | at most 3% per rail | 1.78% on VDD, 1.84% on VSS | 1.78% on VDD, 1.84% on VSS |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass | 44 pins over the 320 ps slew limit at the slow corner, worst 396.0 ps |
+| Routing | no overflow, no marker | 0 overflow; 0 markers; sign-off DRC clean over the 258 rules it judges, LVS passes | 0 markers after the ECO's incremental route; DRC and LVS pass |
+| Scan | every chain shifts | 16 chains, 12,572 flops (`make check-scan`) | 16 chains, 12,573 flops, chain 15 with 282 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | pass on the patched RTL |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.7% of branches | 99.9% of lines, 99.7% of branches |
 
 NUM_VF was set to 96 after the first synthesis: it is the value in the allowed range of 96 to 128 that comes nearest the 48,000-cell estimate. The estimate left out the egress's raw beat FIFO (4,096 flops), which is the main part of the difference. The runs table, Ulysses-MCR runs, and the run records are in `runs/`.
 
 ## Status
 
-Closed: the specification, interface and design review, the reference model, the RTL of every unit, the testbench with twelve runs that passes on the RTL and on both netlists, mutants and coverage, constraints for the func and shift modes, the flow from synthesis to GDS (scan swap and stitching, the planned clock tree with the chains relinked leaf by leaf, timing repair at both corners after the tree and after global routing, routing, fill and the GDS), and the base revision's sign-off (r16).
+Closed: the specification, interface and design review, the reference model, the RTL of every unit, the testbench with twelve runs that passes on the RTL and on both netlists, mutants and coverage, constraints for the func and shift modes, the flow from synthesis to GDS (scan swap and stitching, the planned clock tree with the chains relinked leaf by leaf, timing repair at both corners after the tree and after global routing, routing, fill and the GDS), the base revision's sign-off, the ECO's specification, patches, stage and sign-off configuration, the hand-off views of both revisions (`make views-all`) and the integration guide.
 
-The RTL was frozen at commit d927f60 and changed twice since, each time for a reason from the flow's reports. Commit a78f306 lets the egress pointers and counts form both next values, since m_axis_tready chose the pop ahead of the count adders (r10 to r13). Commit 8fbb1a0 reads the credit bank's returned credit a cycle ahead of its add and forwards a take or an add on the same credit in the cycle between, since r14's setup miss ran through the 96-way read, the add and the fan-out in one cycle (runs record Credit-bank gap between global and detailed routing). The credit bank's change is proved against the bank of a78f306 (`make prove-credit-bank`, unbounded, at four VFs) and was read once before it was built (design review, rows C1 to C4). The RTL is frozen at 8fbb1a0. A later change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit d927f60 and changed twice since, each time for a reason from the flow's reports. Commit a78f306 lets the egress pointers and counts form both next values, since m_axis_tready chose the pop ahead of the count adders (r10 to r13). Commit 8fbb1a0 reads the credit bank's returned credit a cycle ahead of its add and forwards a take or an add on the same credit in the cycle between, since r14's setup miss ran through the 96-way read, the add and the fan-out in one cycle (runs record Credit-bank gap between global and detailed routing). The credit bank's change is proved against the bank of a78f306 (`make prove-credit-bank`, unbounded, at four VFs) and was read once before it was built (design review, rows C1 to C4).
 
 Open:
 
-- The loopback ECO revision. Its specification, RTL, model and bench are patches in `eco/` that pass the patched bench (16 of 16), coverage and mutants at RTL. The stage that makes it on a routed layout (`make eco-functional`, 30 gates and one flop, no existing cell moved) ran on r14 and routed with 0 markers, but setup on the qualifier paths fails by up to 581.7 ps (runs record Loopback suppression ECO on r14): the ECO's compare waits for the encoded pick_vf, which leaves its encoder at 862 ps, and consume_credit then fans out to the credit bank. A form of the suppression that does not wait for the encoder is needed, and the specification's ECO provision does not give one. Its sign-off configuration (`signoff/ulysses_mcr_eco.toml`) validates but has not run; the ECO revision's views, the integration guide's revisions and the release are not done.
-- The ECO stage runs threshold swaps on the routed layout (r14e2: -16.1 to -8.6 ps, no wire changed) and gives the layout back unchanged without edits (r14e0). A round that reroutes nets has not run with the stage as it now stands, and its retry in a new session after DRT-1231 has not met a real router stop.
+- The ECO revision misses setup by 177.4 ps (r17f), after three forms of the change. The compare on the encoded pick missed by 581.7 ps on r14, since the encoder settles about 340 ps after the mask test. The form now built reads the mask and frame_src registers and needs no encoder (r16f1 to r16f5), but the frame_src registers sit 115 um from the loop, and their wire takes 160 ps of the path. Moving them beside the loop on their own clock leaves stretched the leaves' wires (199 ps of clock slew, -373.2 ps). The base leaves consume_credit 55.5 ps of slack, where the specification's ECO provision asks for the compare's time. A base that keeps frame_src beside the mask registers and more slack on consume_credit would be a new base revision, with its own closure and sign-off.
+- The ECO revision has 44 pins over the slew limit at the slow corner. They are on nets that the ECO's CONTROL write and read decode load: the inverted outputs of `u_regs.ar_word`, `u_regs.core_wait` and the decode's own load net, each an SDFHx1 or x1 gate driving a long wire to the decode's place. Placing the read decode beside the ar_word registers and a stronger gate on the load net would remove them; this was not run.
+- `signoff/pending` lists both misses of the ECO revision (`ulysses_mcr_eco:slack` and `ulysses_mcr_eco:electrical`) with their reasons. The rows were written after r17, whose ECO verdict without them was SIGNOFF FAIL. A run of the slack and electrical checks alone on r17f with them (`--only slack,electrical`) marks both as OPEN. The base revision has no pending row.
 - The wire estimates are scaled to the extraction (`flow/scripts/wire_rc.tcl`) by factors measured on r10e2 and fitted on r10's global routes. They leave out coupling on long nets in dense logic, which is why the repair after global routing aims 55 ps past zero; r16's worst slack still fell by 44.3 ps from global routing to sign-off.
 - The reworked tree puts SLVT buffers in the trunk, the H-tree and the taps, where the plan names LVT, because LVT alone stalled at 355 to 360 ps.
 - The relinked chains are longer than the stock ones; a nearest-first order within each leaf was tried on the tree and not carried into a routed run (runs record Planned clock tree).
 - Mutants: the default draw is caught in full. The draw with `--seed 2` catches 30 of 30 and 18 of 20 in control logic (commit 3c8a66b). Its two survivors change nothing at any port. Mutant 102 drops the priority of the pending flag's set over its clear for VF 27, but the clear comes in cycle n+2 after a wrap in cycle n, and another wrap needs four more drops at one a cycle, so the pre-count is 0 at n+1 and at most 1 at n+2 and set and clear never meet. Mutant 103 writes zero to row 0 of the counter file in every core-reset cycle, which the first cycle after reset does anyway, and nothing reads the counter port during reset or before initialization is done.
 - A DROP_LO read of an index at or above NUM_VF sets the DROP_HI snapshot to zero. The limits run checks DROP_HI after such a read, but no run reaches 2^32 drops on a VF, so the snapshot is zero before the read as well and the check cannot tell a cleared snapshot from a kept one.
 - The loopback ECO's bench checks a CONTROL write in mid-frame only where the source VF's decision cycle follows from the latency table (no stall ahead of it).
-- The integration guide gives r14's figures and has not been brought to r16. r16's views were built (`make views` on its routed results) and read back (`make views-check`: PASS at SS, TT and FF); they differ from sign-off by the derates that write_timing_model leaves out (input setup +42.3 ps at SS, +27.6 ps at FF, output setup -30.5 ps at SS, median over the ports), as r14's did.
+- The hand-off views of both revisions (`make views-all` in r17) read back at SS, TT and FF, but differ from sign-off by the derates that write_timing_model leaves out (input setup +42.3 ps at SS for the base and +42.6 ps for the ECO revision, median over the ports); the integration guide lists them and what the views do not model.
 
 ## Using the repository
 
@@ -56,24 +71,22 @@ Tools the project needs: `signoff` (the sign-off command; only its SIGNOFF PASS 
 
 | Command | What it does |
 |---|---|
+| `make signoff SIGNOFF_THREADS=8` | both revisions from a clean checkout: the flow to GDS, the base's sign-off with `--record` (`runs/signoff.csv`) and project checks, then `make signoff-eco` |
+| `make signoff-eco` | the ECO revision on the base's routed layout: `eco-src`, `eco-synth`, `eco-functional`, the sign-off run of `signoff/ulysses_mcr_eco.toml` with `--record`, and the project checks on its results (four-state on the patched RTL and on the ECO netlist) |
 | `signoff run signoff/ulysses_mcr.toml --only lock,design,bench,coverage,mutants` | the test command: the lock, the design description, the twelve bench runs, coverage and the mutants |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage, in `build/flow`; `make final` ends with the GDS |
-| `make eco` | the ECO stage on the routed database (`flow/scripts/eco.tcl`), in two rounds (variants `eco` and `eco2`, the second reading the first one's extraction): threshold swaps on the extraction first, outside incremental routing, with the extraction read again after each pass; resizing, buffering and hold repair only with `MCR_ECO_RESIZE=1`; then incremental routing of the nets that changed, fill, and the flow's final report and GDS. A round that changes no wire is not routed. A router stop with DRT-1231 takes that net off and routes again in a new session (`flow/scripts/eco_route.tcl`). `-D layout=eco2` or `OWN_RESULTS` judge a round |
-| `make eco0` | a round of the ECO stage without edits, which must give back the routed layout (r14: 0 markers, the same slack, every net and fill cell as read) |
-| `make eco-synth` | the patched RTL (`eco/rtl.patch` on the revision ECO_BASE_REV, the present one by default) synthesized as the flow does, into `build/eco/1_synth.v` |
-| `make eco-functional` | the loopback suppression ECO (`flow/scripts/eco_functional.tcl`) on the base variant's routed database: one CONTROL flop and the compare and qualifier gates, incremental routing, fill, the final report and GDS, in the variant `eco_functional`; `signoff/ulysses_mcr_eco.toml` is to judge it |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage, in `build/flow`; `make final` ends with the GDS. NUM_CORES (4) sets the threads up to global routing, ROUTE_THREADS (10) those of detailed routing and the ECO stages |
+| `make eco-src` | a copy of the sources with the loopback ECO's patches (`eco/`) applied, and a design description for its bench |
+| `make eco-synth` | the patched RTL synthesized as the flow does, into `build/eco/1_synth.v`, the ECO's reference for equivalence |
+| `make eco-functional` | the loopback ECO (`flow/scripts/eco_functional.tcl`) on the base's routed database, in the variant `eco_functional`: the CONTROL flop on an axil_clk leaf and into scan chain 15, the suppression from the mask and frame_src registers on the decision inputs of the three qualifier gates, threshold swaps on the failing paths (ECO_SWAPS, 300), incremental routing, fill, the final report and GDS |
+| `make eco`, `make eco0` | the timing ECO stage on the routed database (`flow/scripts/eco.tcl`, two rounds), and a round without edits that must give the layout back |
+| `make views-all` | both revisions' hand-off views in `build/views/base` and `build/views/eco` (GDS, abstract LEF, Liberty at SS, TT and FF each from a session of its own, SPEF per corner, netlist, mode SDC), each read back against its own sign-off run; `make views` and `make views-check` do one revision |
 | `make prove-credit-bank` | the unbounded proof (PDR, at four VFs) that the credit bank's outputs match those of its frozen revision at every edge after reset |
-| `make eco-src` | a copy of the sources with the loopback ECO's patches (`eco/`) applied, and a design description for its bench: `signoff run signoff/ulysses_mcr.toml -D design=build/eco/design.json --only design,bench,coverage` |
-| `make views`, `make views-check` | the hand-off views of a routed revision (GDS, abstract LEF, Liberty at SS, TT and FF, SPEF per corner, netlist, mode SDC) in `build/views/REVISION`, and their read-back against sign-off's figures |
 | `make ci-place` | the flow through placement, then `check-floorplan` and `check-flow` |
-| `make check-floorplan` | utilization, aspect, macro placement and orientation, keep-outs, pin sides, supply straps, routing layers, qualifier nets and scan chains on the placed design |
-| `make check-flow` | every mode's constraints on the placed design: names that match nothing, unconstrained endpoints, macro legality and supply connections |
-| `make signoff` | the flow to GDS, the whole sign-off run on the routed layout with `--record` (`runs/signoff.csv`), then the project's own checks |
-| `make signoff-own` | the project's own checks on the routed layout: scan shift through every chain, clock insertion delay and skew, clock slew, SLVT share and outline, four-state reset simulation |
+| `make signoff-own` | the project's own checks on a routed layout: scan shift through every chain, clock insertion delay and skew, clock slew, SLVT share and outline, four-state reset simulation on the RTL and on the netlist |
 | `make layout-image` | the picture of the units and the clock tree (`IMAGE_STAGE=3_place` for the placed design) |
-| `bash .ci/run` | what CI runs: the lock, the design description, the bench, coverage and the mutants; the patched bench and its coverage on the loopback ECO's sources; the flow through placement with its checks; and the early sign-off of the placed design. It prints each step's verdict |
+| `bash .ci/run` | what CI runs: the lock, the design description, the bench, coverage and the mutants; the patched bench and its coverage on the ECO's sources; the flow through placement with its checks; and the early sign-off of the placed design |
 
-`build/` holds every result and is not part of the repository. NUM_CORES sets the flow's threads (8 by default).
+`build/` holds every result and is not part of the repository.
 
 ## Repository
 
@@ -84,8 +97,8 @@ Tools the project needs: `signoff` (the sign-off command; only its SIGNOFF PASS 
 | `model/` | the cycle-based reference model |
 | `tb/` | the top-level testbench and the macro models for simulation |
 | `constraints/` | SDC for the func and shift modes and for the flow |
-| `flow/` | ORFS settings and the Tcl hooks by stage |
-| `signoff/` | sign-off configuration and the locked limits |
+| `flow/` | ORFS settings and the Tcl hooks by stage, the timing ECO and the loopback ECO |
+| `signoff/` | sign-off configurations of both revisions and the locked limits |
 | `eco/` | the loopback ECO's patches to the specification, RTL, model, bench and run list |
-| `runs/` | runs table, run records and the layout picture |
+| `runs/` | runs table, run records, sign-off figures and the layout picture |
 | `scripts/`, `tests/` | the project's own checks for what the sign-off command does not measure, the credit bank's proof, the hand-off view scripts and the timing analysis scripts of the run records |
