@@ -12,7 +12,7 @@
    longint copies_checked = 0;
    longint frames_accepted = 0;
  
-+  // CONTROL bit 0 as the bench last wrote it, in force for every decision while no write is in flight
++  // CONTROL bit 0 as the bench last wrote it, in force for every frame loaded while no write is in flight
 +  logic   loopback_on = 1'b0;
 +
    function automatic void clear_scoreboard();
@@ -28,7 +28,7 @@
      for (int v = 0; v < NUM_VF; v++) begin
        if (bitmap[v]) begin
 -        decided[v]++;
-+        // Keep a suppressed decision out of the VF's balance, since it shows neither a copy nor a drop
++        // Keep a suppressed source VF out of its balance, since it takes no decision
 +        if (loopback_on && frame.lb && v == int'(frame.src)) begin
 +          suppressions[v]++;
 +        end else begin
@@ -46,7 +46,7 @@
      reg_expect(ADDR_CONTROL, 32'h0);
      reg_write(ADDR_GT_INDEX, 32'h5A);
      axil_write_raw(ADDR_GT_INDEX, 32'h33, 4'h7, 0, response);
-@@ -3159,6 +3171,327 @@
+@@ -3159,6 +3171,317 @@
      check_counts("after the sweep");
    endtask
  
@@ -66,19 +66,12 @@
 +    response_high = dut_s_axil_bvalid;
 +  end
 +
-+  // Count the stalls of the model's loop with a suppressed source VF next
-+  int source_stalls = 0;
++  // Count the stalls of the model's loop on a frame whose source VF was cleared at its load
++  int cleared_stalls = 0;
 +
 +  always @(negedge core_clk) begin
-+    logic found;
-+    found = 1'b0;
-+    if (loopback_on && model.loop_valid && model.copy_full && model.loop_lb) begin
-+      for (int v = 0; v < NUM_VF; v++) begin
-+        if (model.loop_mask[v] && !found) begin
-+          found = 1'b1;
-+          source_stalls += int'(v == int'(model.loop_src));
-+        end
-+      end
++    if (model.loop_valid && model.copy_full && model.loop_source_cleared) begin
++      cleared_stalls++;
 +    end
 +  end
 +
@@ -169,9 +162,8 @@
 +    progress($sformatf("%s: %0d frames, source VF %0d %s", label, count, src, outcome));
 +  endtask
 +
-+  // Write CONTROL around the source VF's decision in a one-beat loopback frame
-+  // The group has at most three members below the source, so the copy queue cannot fill before the source's
-+  // decision, and that decision is in cycle e+3+r for first-beat edge e and rank r in the group.
++  // Write CONTROL around the load of a one-beat loopback frame into the idle loop
++  // The frame whose first beat is taken at edge e is loaded in cycle e+2, so the mask holds it from edge e+3.
 +  task automatic loopback_write_sweep(input logic value);
 +    logic [127:0] members;
 +    int           last;
@@ -179,10 +171,9 @@
 +    longint       last_copies;
 +    longint       seen_edge;
 +    longint       started;
-+    longint       decision;
++    longint       load;
 +    longint       lead;
 +    logic         quiet;
-+    int           rank;
 +    int           at_edge;
 +    int           before_edge;
 +    at_edge = 0;
@@ -195,8 +186,7 @@
 +      end
 +    end
 +    for (int src = 12; src <= 16; src += 4) begin
-+      rank = $countones(members & ((128'd1 << src) - 128'd1));
-+      for (int shift = -11; shift < 5; shift++) begin
++      for (int shift = -9; shift < 7; shift++) begin
 +        set_loopback(!value);
 +        if (credit_left(last) == 0) begin
 +          fail($sformatf("VF %0d has no credit left for the CONTROL write sweep", last));
@@ -220,9 +210,9 @@
 +          @(negedge core_clk);
 +        end
 +
-+        // Find the value in force at the source VF's decision
-+        decision = frame_edge + 3 + longint'(rank);
-+        lead = decision - response_cycle;
++        // Find the value in force when the frame is loaded
++        load = frame_edge + 2;
++        lead = load - response_cycle;
 +        quiet = value ? (lead >= 0) : (lead < 0);
 +
 +        // Check the source VF once the last member's copy is out, since a frame's copies leave in VF order
@@ -234,10 +224,10 @@
 +          end
 +        end
 +        if ((copies[src] == copies_before) != quiet) begin
-+          fail($sformatf("CONTROL write of %0d with its response %0d cycles before the decision of VF %0d: %s", value,
-+                         lead, src, quiet ? "copy not suppressed" : "copy suppressed"));
++          fail($sformatf("CONTROL write of %0d with its response %0d cycles before the load of a frame from VF %0d: %s",
++                         value, lead, src, quiet ? "copy not suppressed" : "copy suppressed"));
 +        end
-+        // Recount the source VF's decision, which the scoreboard took under the old value
++        // Recount the source VF, which the scoreboard took under the old value
 +        loopback_on = value;
 +        if (quiet && value) begin
 +          decided[src]--;
@@ -252,10 +242,10 @@
 +      end
 +    end
 +    if (at_edge == 0 || before_edge == 0) begin
-+      fail($sformatf("CONTROL write sweep met the decision %0d times in its response cycle, %0d times one cycle before",
++      fail($sformatf("CONTROL write sweep met the load %0d times in its response cycle, %0d times one cycle before",
 +                     at_edge, before_edge));
 +    end
-+    progress($sformatf("CONTROL write of %0d in mid-frame: %0d decisions in the response cycle, %0d one cycle before",
++    progress($sformatf("CONTROL write of %0d around a frame's load: %0d loads in the response cycle, %0d one before",
 +                       value, at_edge, before_edge));
 +  endtask
 +
@@ -318,7 +308,7 @@
 +    loopback_case("one member after suppressed frames", 7, 3, 1'b1, 2);
 +    check_counts("loopback cases");
 +
-+    progress("CONTROL written in mid-frame");
++    progress("CONTROL written around a frame's load");
 +    loopback_write_sweep(1'b1);
 +    loopback_write_sweep(1'b0);
 +    check_counts("mid-frame writes");
@@ -341,7 +331,7 @@
 +    set_loopback(1'b1);
 +    replenish = 1'b1;
 +    sink_ready_pct = 60;
-+    source_stalls = 0;
++    cleared_stalls = 0;
 +    quiet_before = total_suppressions();
 +    for (int i = 0; i < 400; i++) begin
 +      int length;
@@ -363,10 +353,10 @@
 +    end
 +    drain(400000);
 +    sink_ready_pct = 100;
-+    progress($sformatf("random traffic: %0d of 400 frames have their source copy suppressed, %0d stalls before one",
-+                       total_suppressions() - quiet_before, source_stalls));
-+    if (source_stalls == 0) begin
-+      fail("random traffic never stalled the loop with a suppressed source VF next");
++    progress($sformatf("random traffic: %0d of 400 frames have their source copy suppressed, %0d stalls on one",
++                       total_suppressions() - quiet_before, cleared_stalls));
++    if (cleared_stalls == 0) begin
++      fail("random traffic never stalled the loop on a frame whose source VF was cleared");
 +    end
 +    check_counts("random traffic");
 +  endtask
@@ -374,7 +364,7 @@
    // Main program
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -3182,6 +3515,7 @@
+@@ -3182,6 +3505,7 @@
        "limits": run_limits();
        "resets": run_resets();
        "reset_sweep": run_reset_sweep();
