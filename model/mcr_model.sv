@@ -928,6 +928,11 @@ module mcr_model #(
         pending[carry_write_vf] <= 1'b0;
       end
 
+      // Take the testbench's row preload at the edge at which the counter file's model takes it
+      if (fakeregfile_128x64_preload::request) begin
+        drop_counter[fakeregfile_128x64_preload::row] <= fakeregfile_128x64_preload::value;
+      end
+
       // Move S1 into S2 with its record
       for (int i = 0; i < S2_DEPTH; i++) begin
         s2_next[i] = s2_copy[i];

@@ -6,6 +6,7 @@ module ulysses_mcr_tb;
 
   localparam int NUM_VF = 96;
   localparam int WATCHDOG_CYCLES = 2_000_000;
+  localparam logic [63:0] DROP_PRELOAD = 64'h0000_0000_FFFF_FFFE;
 
   // VFs kept without credit by the workload and the limits run
   localparam int DRY_FIRST = NUM_VF - 8;
@@ -407,6 +408,7 @@ module ulysses_mcr_tb;
   longint returned_queue [NUM_VF];
   longint returned_ring [NUM_VF];
   longint drops_read [NUM_VF];
+  longint drop_base [NUM_VF];
   logic   credit_exact = 1'b1;
   int     last_serial = -1;
   int     last_vf = -1;
@@ -421,6 +423,7 @@ module ulysses_mcr_tb;
       returned_queue[v] = 0;
       returned_ring[v] = 0;
       drops_read[v] = 0;
+      drop_base[v] = 0;
     end
     credit_exact = 1'b1;
     last_serial = -1;
@@ -1068,12 +1071,39 @@ module ulysses_mcr_tb;
     tci_mirror[vf] = tci;
   endtask
 
-  task automatic read_drops(input int vf, output longint count);
+  task automatic read_counter(input int vf, output logic [63:0] value);
     logic [31:0] low;
     logic [31:0] high;
     reg_read(ADDR_DROP + 12'(8 * vf), low);
     reg_read(ADDR_DROP + 12'(8 * vf + 4), high);
-    count = longint'({high, low});
+    value = {high, low};
+  endtask
+
+  // Drops since the epoch began, less any preload of the row
+  task automatic read_drops(input int vf, output longint count);
+    logic [63:0] value;
+    read_counter(vf, value);
+    count = longint'(value) - drop_base[vf];
+  endtask
+
+  // Preload a VF's counter row in the counter file's model and in the reference model, at one core_clk edge, while
+  // the VF has no drop. The testbench's counts go on from zero through drop_base.
+  task automatic preload_drops(input int vf, input logic [63:0] value);
+    logic [63:0] seen;
+    if (decided[vf] != 0) begin
+      fail($sformatf("VF %0d has decisions before its counter preload", vf));
+    end
+    cycles(1);
+    fakeregfile_128x64_preload::row = 7'(vf);
+    fakeregfile_128x64_preload::value = value;
+    fakeregfile_128x64_preload::request = 1'b1;
+    cycles(1);
+    fakeregfile_128x64_preload::request = 1'b0;
+    drop_base[vf] = longint'(value);
+    read_counter(vf, seen);
+    if (seen != value) begin
+      fail($sformatf("VF %0d drop counter reads %h after its preload to %h", vf, seen, value));
+    end
   endtask
 
   task automatic read_credits(input int vf, output int queue, output int ring);
@@ -1119,7 +1149,8 @@ module ulysses_mcr_tb;
 
   // Traffic ends when every decision of every accepted frame is seen on the ports, as a copy at m_axis or in the
   // VF's drop counter read over AXI-Lite. A VF's counter is read again only while the VF is short, and only its
-  // DROP_LO word, since no run drops 2^32 times and check_counts reads both words.
+  // DROP_LO word less the low word of any preload, since no run drops 2^32 times past a preload and check_counts
+  // reads both words.
   task automatic drain(input int limit);
     longint      started;
     logic        balanced;
@@ -1134,7 +1165,7 @@ module ulysses_mcr_tb;
       for (int v = 0; v < NUM_VF; v++) begin
         if (copies[v] + drops_read[v] != decided[v]) begin
           reg_read(ADDR_DROP + 12'(8 * v), low);
-          drops_read[v] = longint'(low);
+          drops_read[v] = longint'(32'(low - 32'(drop_base[v])));
         end
         if (copies[v] + drops_read[v] > decided[v]) begin
           fail($sformatf("VF %0d shows %0d copies and %0d drops for %0d decisions", v, copies[v], drops_read[v],
@@ -1722,7 +1753,7 @@ module ulysses_mcr_tb;
         @(negedge core_clk);
       end
       drop_cycle = frame_edge + 3;
-      expected = decided[v] - copies[v];
+      expected = drop_base[v] + decided[v] - copies[v];
       axil_read_raw(ADDR_DROP + 12'(8 * v), 0, low, response);
       sample_cycle = read_address_edge + 2;
       reg_read(ADDR_DROP + 12'(8 * v + 4), high);
@@ -2438,7 +2469,7 @@ module ulysses_mcr_tb;
       axil_read_raw(ADDR_DROP + 12'(8 * vf), 0, low, response);
       sample_cycle = read_address_edge + 2;
       reg_read(ADDR_DROP + 12'(8 * vf + 4), high);
-      expected = count + ((sample_cycle > drop_cycle) ? 1 : 0);
+      expected = drop_base[vf] + count + ((sample_cycle > drop_cycle) ? 1 : 0);
       if (response != OKAY || longint'({high, low}) != expected) begin
         fail($sformatf("VF %0d drop read seen in cycle %0d, drop in cycle %0d: %0d (%0d), expected %0d", vf,
                        sample_cycle, drop_cycle, {high, low}, response, expected));
@@ -2498,7 +2529,7 @@ module ulysses_mcr_tb;
       end
       drop_cycle = frame_edge + 3;
       reg_read(ADDR_DROP + 12'(8 * vf + 4), high);
-      expected = count + ((sample_cycle > drop_cycle) ? 1 : 0);
+      expected = drop_base[vf] + count + ((sample_cycle > drop_cycle) ? 1 : 0);
       if (response != OKAY || longint'({high, low}) != expected) begin
         fail($sformatf("VF %0d drop read seen in cycle %0d, drop without carry in cycle %0d: %0d (%0d), expected %0d",
                        vf, sample_cycle, drop_cycle, {high, low}, response, expected));
@@ -2630,7 +2661,12 @@ module ulysses_mcr_tb;
     longint      copies_before;
     longint      drops_before;
     int          group;
+    logic [63:0] value;
     bring_up();
+
+    // Start one dry VF's counter two short of 2^32, so that its drops carry into DROP_HI before the snapshot checks
+    preload_drops(DRY_LAST - 1, DROP_PRELOAD);
+    progress($sformatf("VF %0d drop counter preloaded to %h", DRY_LAST - 1, DROP_PRELOAD));
 
     progress("credit return sequences around picks");
     credit_return_sequences();
@@ -2788,16 +2824,23 @@ module ulysses_mcr_tb;
       fail("group table bits at or above NUM_VF did not read back as written");
     end
     high_index_checks();
-    read_drops(DRY_LAST - 1, count);
+    read_counter(DRY_LAST - 1, value);
+    if (value[63:32] == 32'd0) begin
+      fail($sformatf("VF %0d drop counter %h has not passed 2^32, so its snapshot cannot be told from zero",
+                     DRY_LAST - 1, value));
+    end
     reg_read(ADDR_DROP + 12'h4, data);
-    if (data != count[63:32]) begin
+    if (data != value[63:32]) begin
       fail("DROP_HI of another VF does not give the latest snapshot");
     end
 
     // Zero the snapshot with a DROP_LO read above the last VF, then read DROP_HI at a VF and at that index.
-    // No run reaches 2^32 drops, so the snapshot that the read of a VF leaves is zero as well.
+    // The VF's counter is past 2^32 from its preload, so the read of the VF leaves a snapshot that is not zero.
+    // Seen to fail: a copy of the register block whose DROP_LO read above the last VF keeps the snapshot failed at
+    // the next DROP_HI read (s_axil_rdata 00000001 against the model's 00000000), and with the same change in the
+    // model failed here (register af4 reads 00000001, expected 00000000).
     for (int k = 0; k < 2; k++) begin
-      read_drops(DRY_LAST - 1, count);
+      read_counter(DRY_LAST - 1, value);
       axil_read_raw(ADDR_DROP + 12'(8 * (NUM_VF + 31 * k)), 0, data, response);
       if (response != OKAY || data != 32'd0) begin
         fail($sformatf("DROP_LO of index %0d answered %0d with %h", NUM_VF + 31 * k, response, data));
@@ -2805,7 +2848,8 @@ module ulysses_mcr_tb;
       reg_expect(ADDR_DROP + 12'(8 * (DRY_LAST - 1) + 4), 32'd0);
       reg_expect(ADDR_DROP + 12'(8 * (NUM_VF + 31 * k) + 4), 32'd0);
     end
-    progress($sformatf("DROP_LO reads of indices %0d and 127 zero the snapshot", NUM_VF));
+    progress($sformatf("DROP_LO reads of indices %0d and 127 zero VF %0d's snapshot of %h", NUM_VF, DRY_LAST - 1,
+                       value[63:32]));
 
     // Rewrite only groups of one VF with one VF, so that every frame's number of decisions stays known
     progress("table writes during traffic");

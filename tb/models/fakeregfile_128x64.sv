@@ -1,5 +1,16 @@
 // Behavioural model of fakeregfile_128x64
 
+// Row preload for a testbench, which holds request for one wclk edge. A package, unlike a port or a hierarchical
+// name, reaches the model in the RTL and in a flat netlist alike, and a testbench that never sets request leaves
+// the model as it was. Yosys's Verilog reader takes no variable in a package, so synthesis reads neither.
+`ifndef SYNTHESIS
+package fakeregfile_128x64_preload;
+  logic        request = 1'b0;
+  logic [6:0]  row = '0;
+  logic [63:0] value = '0;
+endpackage
+`endif
+
 module fakeregfile_128x64 (
   input  logic        rclk,
   input  logic        ren_in,
@@ -32,6 +43,11 @@ module fakeregfile_128x64 (
     if (wen_in) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end
+`ifndef SYNTHESIS
+    if (fakeregfile_128x64_preload::request) begin
+      memory[fakeregfile_128x64_preload::row] <= fakeregfile_128x64_preload::value;
+    end
+`endif
   end
 
 endmodule

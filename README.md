@@ -61,7 +61,6 @@ Open:
 - The reworked tree puts SLVT buffers in the trunk, the H-tree and the taps, where the plan names LVT, because LVT alone stalled at 355 to 360 ps.
 - The relinked chains are longer than the stock ones; a nearest-first order within each leaf was tried on the tree and not carried into a routed run (runs record Planned clock tree).
 - Mutants: the default draw is caught in full. The draw with `--seed 2` catches 30 of 30 and 18 of 20 in control logic (commit 3c8a66b). Its two survivors change nothing at any port. Mutant 102 drops the priority of the pending flag's set over its clear for VF 27, but the clear comes in cycle n+2 after a wrap in cycle n, and another wrap needs four more drops at one a cycle, so the pre-count is 0 at n+1 and at most 1 at n+2 and set and clear never meet. Mutant 103 writes zero to row 0 of the counter file in every core-reset cycle, which the first cycle after reset does anyway, and nothing reads the counter port during reset or before initialization is done.
-- A DROP_LO read of an index at or above NUM_VF sets the DROP_HI snapshot to zero. The limits run checks DROP_HI after such a read, but no run reaches 2^32 drops on a VF, so the snapshot is zero before the read as well and the check cannot tell a cleared snapshot from a kept one.
 - The loopback ECO's bench checks a CONTROL write in mid-frame only where the source VF's decision cycle follows from the latency table (no stall ahead of it).
 - The hand-off views of both revisions (`make views-all` in r17) read back at SS, TT and FF, but differ from sign-off by the derates that write_timing_model leaves out (input setup +42.3 ps at SS for the base and +42.6 ps for the ECO revision, median over the ports); the integration guide lists them and what the views do not model.
 
