@@ -93,17 +93,20 @@ ci-place:
 
 # Each mode's constraints on the placed design: names that match nothing (STA-0366), unconstrained
 # endpoints, macro legality and supply connections.
+# The supply grids are checked in the first mode's run alone (MCR_GRID), because they do not depend on the
+# constraints and their check takes about 78 s of each run's 100 s.
 CHECK_SDCS = flow.sdc func.sdc shift.sdc
 CHECK_ODB ?= $(RESULTS)/3_place.odb
 CHECK_SDC_DIR ?= $(CURDIR)/constraints
 
 check-flow:
 	@mkdir -p $(WORK_HOME)/checks
-	@set -e; for sdc in $(CHECK_SDCS); do \
+	@set -e; grid=1; for sdc in $(CHECK_SDCS); do \
 	  log=$(WORK_HOME)/checks/check_flow_$${sdc%.sdc}.log; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_flow.tcl MCR_ODB=$(CHECK_ODB) \
-	    MCR_SDC=$(CHECK_SDC_DIR)/$$sdc > $$log 2>&1 || { grep -E "PASS|FAIL|Error" $$log; echo "check-flow: $$sdc failed"; exit 1; }; \
-	  grep -E "^(PASS|FAIL)" $$log; \
+	    MCR_SDC=$(CHECK_SDC_DIR)/$$sdc MCR_GRID=$$grid > $$log 2>&1 || { grep -E "PASS|FAIL|Error" $$log; echo "check-flow: $$sdc failed"; exit 1; }; \
+	  grid=0; \
+	  grep -E "^(PASS|FAIL)|supply grids" $$log; \
 	  if grep -q "STA-0366" $$log; then grep "STA-0366" $$log; echo "check-flow: $$sdc names objects that do not exist"; exit 1; fi; \
 	done
 

@@ -131,15 +131,19 @@ foreach inst [$block getInsts] {
 }
 result supply_connections [expr {[llength $open_supply] == 0}] "[llength $open_supply] supply pins unconnected [lrange $open_supply 0 3]"
 
-# Check each supply net's grid
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    result grid_$net_name 0 "no net $net_name"
-    continue
+# Check each supply net's grid, unless another mode's run checks it
+if {[info exists ::env(MCR_GRID)] && $::env(MCR_GRID) == 0} {
+  puts "check_flow: supply grids are checked in the first mode's run"
+} else {
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      result grid_$net_name 0 "no net $net_name"
+      continue
+    }
+    set status [catch {check_power_grid -net $net_name} message]
+    result grid_$net_name [expr {$status == 0}] [expr {$status ? $message : "every instance reaches the grid"}]
   }
-  set status [catch {check_power_grid -net $net_name} message]
-  result grid_$net_name [expr {$status == 0}] [expr {$status ? $message : "every instance reaches the grid"}]
 }
 
 if {$failures > 0} {
