@@ -87,6 +87,40 @@ Tools the project needs: `signoff` (the sign-off command; only its SIGNOFF PASS 
 
 `build/` holds every result and is not part of the repository.
 
+### CI run time
+
+CI misses its aim of 20 minutes. The CI timing run on commit fc7040b passed (exit status 0) in 35m05s, 15m05s over the aim, from a clean clone with an empty HOME and CI_THREADS at 8. Another flow run used 4 threads beside it on the same 15-core machine (load average 8 to 9). The flow through placement takes 84% of the time, and its global placement alone 41%. The summary lines of `.ci/run` give each step's time and the total, and the items below come from the sign-off reports (`build/ci/*/report.json`), the bench logs and the ORFS stage logs of the run.
+
+| Step | Largest items | CI timing run on commit fc7040b | CI timing run on commit 669a70d |
+|---|---|---|---|
+| Function checks | whole step (checks side by side on 8 threads) | 3m21s | 4m07s |
+| | mutants (30 of 30 and 20 of 20 in control logic caught), the longest check | 198 s | 244 s |
+| | coverage, bench (about 30 s of Verilator build, then twelve runs with 12 s of simulation in all, the longest r4 at 3.1 s) | 49 s, 47 s | 60 s, 54 s |
+| Loopback ECO sources | whole step | 0m59s | 1m11s |
+| | coverage, bench (thirteen runs) | 58 s, 52 s | 70 s, 65 s |
+| Flow through placement | whole step | 29m24s | 29m28s |
+| | synthesis (Yosys 1m57s on one thread) | 2m12s | 2m19s |
+| | floorplan (macros, taps and grid included) | 1m54s | 2m07s |
+| | global placement (3_3) | 14m19s | 16m45s |
+| | repair after global placement (3_4) | 2m23s | 2m03s |
+| | detailed placement and its setup repair (3_5) | 3m02s | 3m00s |
+| | `check-floorplan` and `check-flow` | 5m16s | 2m46s |
+| Early sign-off | whole step | 1m21s | 1m14s |
+| | sdc, constrained and exceptions, side by side | 80 s | 72 s |
+| Total | | 35m05s | 36m00s |
+
+Global placement runs timing-driven and routability-driven. Its routability mode takes 1481 of its 1846 iterations in 17 rounds, never reaches its congestion target and goes back to the 14th round's minimum (weighted congestion 1.058). It kept about two of its 8 threads busy on average (194% CPU), so more threads would gain little there.
+
+Commit 669a70d checks the supply grids in the first mode's run of `check-flow` alone. `check_power_grid` took 78 s of each mode's 100 s run, and the grids do not depend on the constraints, so the other two runs repeated it. On the placed design of the first run, `check-flow` took 148.6 s instead of about 290 s. The CI timing run on commit 669a70d passed with 46 placement checks instead of 50 (the four repeated grid lines) and the same placed database (equal SHA-1). Its total was 36m00s, because the other flow run moved to detailed routing on 10 threads as it started (load average 12 to 13) and global placement took 2m26s longer.
+
+These changes would cut time further without removing a check. They are not applied.
+
+- Run the function and ECO sign-off steps (4m20s) beside synthesis and floorplan (4m06s, about one thread), with the sign-off at `-j 7` while they share the 8 threads. This would save up to 4 minutes.
+- Run the early sign-off beside `check-floorplan` and `check-flow`, which also use about one thread each. This would save up to 1m20s.
+- Run the three modes of `check-flow` side by side, to save about 40 s.
+
+Even with all of them, CI would take about 27 minutes on this machine, so the aim of 20 minutes needs a faster global placement. Settings that stop the routability rounds earlier would change the placed design, which must stay the one that the signed-off flow builds. That is a change to the flow, with its own closure and sign-off, not to CI.
+
 ## Repository
 
 | Folder | Contents |
