@@ -417,6 +417,26 @@ eco-synth:
 	cp $(ECO_WORK_HOME)/results/asap7/ulysses_mcr/base/1_2_yosys.v build/eco/1_synth.v
 	@echo "eco-synth: patched RTL of $(ECO_BASE_REV) in build/eco/1_synth.v"
 
+# Cut points for the loopback suppression on the base's routed layout at the slow corner: slack, arrival, loads and
+# their place at each net or pin that a form of the change could gate (runs record Loopback ECO on the signed-off
+# base). It reads sign-off's extraction when sign-off read this very database, and the flow's otherwise.
+CUT_POINTS_LOG = $(CURDIR)/build/eco/cut_points.log
+.PHONY: eco-cut-points
+eco-cut-points:
+	@mkdir -p $(dir $(CUT_POINTS_LOG))
+	@eval "$$($(VIEWS_KIT))"; hash=$$(sha256sum $(RESULTS)/6_final.odb | cut -c1-64); \
+	spef=$(CURDIR)/build/signoff/ulysses_mcr/parasitics/SS.spef; \
+	if [ -f $$spef ] && grep -q $$hash $(CURDIR)/build/signoff/ulysses_mcr/report.json 2>/dev/null; then \
+	  echo "eco-cut-points: sign-off's extraction, $$spef"; \
+	else \
+	  spef=$(RESULTS)/6_final.spef; echo "eco-cut-points: the flow's extraction, $$spef"; \
+	fi; \
+	MCR_ROOT=$(CURDIR) MCR_CORNER=SS MCR_MODE=func MCR_ODB=$(RESULTS)/6_final.odb MCR_SPEF=$$spef \
+	  MCR_LIBS="$$WC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" openroad -no_splash -threads 4 -exit \
+	  $(CURDIR)/scripts/eco_cut_points.tcl > $(CUT_POINTS_LOG) 2>&1 || { tail -5 $(CUT_POINTS_LOG); exit 1; }; \
+	grep "^cut_points:" $(CUT_POINTS_LOG)
+	@grep -q "^cut_points: done" $(CUT_POINTS_LOG) || { echo "eco-cut-points: the measurement did not finish"; exit 1; }
+
 # Loopback suppression ECO on the base variant's routed database (flow/scripts/eco_functional.tcl), in the
 # variant eco_functional, then the flow's final report and GDS on its result
 # ECO_SWAPS caps the threshold swaps on its failing paths (the ECO may change at most 300 existing cells in all).

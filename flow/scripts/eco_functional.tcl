@@ -179,337 +179,206 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# --- Pick loop: suppress = loopback_suppress & frame_lb & (the lowest set bit of the mask is frame_src) ----------
-# Whenever the mask has a set bit, pick_vf is the index of its lowest one, so this equals the patched RTL's
-# compare of pick_vf with frame_src; with an empty mask every decision gate is closed anyway, and a source VF at or
-# above NUM_VF selects no group. The compare on the encoded pick_vf (the stage's first form) waited for the
-# encoder: on r14 it left setup 581.7 ps short. This form reads the mask and frame_src registers directly:
-#   bit    the mask bit at frame_src, from the four bits of frame_src's nibble, each picked out of 24 nibbles by
-#          the decoded group (frame_src[6:4]) and nibble (frame_src[3:2]), then by frame_src[1:0]
-#   below  no set bit under frame_src inside its nibble
-#   lower  every nibble under frame_src's nibble empty: the groups under its group, and the nibbles under it in
-#          its group, from the nibbles' AND of inverted mask bits that the mask test already has
-# Each scan flop has only QN, so the mask and frame_src nets carry the inverted values.
-set consume_gate [[lindex [dict get $qualifiers consume] 1] getInst]
-set loop_place [centre $consume_gate]
-
-set num_vf 0
-while {[dict exists $registers "u_pick.mask\[$num_vf\]"]} { incr num_vf }
-if {$num_vf != 96} {
-  utl::error FLW 948 "eco_functional: $num_vf mask registers, the patch is drawn for 96"
+# --- Register file: CONTROL write and read ---------------------------------------------------------------------
+# Each decode gate sits by the registers that it reads, so that their outputs keep short wires: with the decode by
+# s_axil_rdata[0] (run r17f), 44 pins on the ar_word, core_wait and load nets broke the slew limit.
+set aw_word {}
+set ar_word {}
+for {set bit 0} {$bit < 10} {incr bit} {
+  lappend aw_word [inverted "u_regs.aw_word\[$bit\]"]
+  lappend ar_word [inverted "u_regs.ar_word\[$bit\]"]
 }
-set mask_n {}
-for {set bit 0} {$bit < $num_vf} {incr bit} {
-  lappend mask_n [inverted "u_pick.mask\[$bit\]"]
-}
-set src_n {}
-for {set bit 0} {$bit < 7} {incr bit} {
-  lappend src_n [inverted "u_pick.desc_src\[$bit\]"]
+set idle [inverted u_regs.busy]
+proc decode_gate {master name inputs {place ""}} {
+  if {$place eq ""} {
+    set nets {}
+    foreach {pin net} $inputs { lappend nets $net }
+    set place [driver_centroid $nets]
+  }
+  return [add_gate $master $name $place $inputs]
 }
 
-# The frame_src and frame_lb registers: synthesis names them after the descriptor outputs that they drive
-# (desc_src, desc_lb). On r16 they sit by the descriptor's consumers, some 115 um from the mask registers, and the
-# wire from them to the loop's decodes took 160 ps of the suppression's path (run r16f4). MCR_ECO_MOVE_FRAME=1 moves
-# these eight registers beside the loop, each on its own clock leaf, so that the tree keeps its cells, places and
-# sinks; on r16 (run r16f3) the leaf wires that this stretches gave them 199 ps of clock slew and 46 fF of load on
-# their outputs, and setup read -373.2 ps, so by default the registers stay and repeaters drive the wires.
-set move_frame [expr {[info exists ::env(MCR_ECO_MOVE_FRAME)] ? $::env(MCR_ECO_MOVE_FRAME) : 0}]
-set frame_lb [register u_pick.desc_lb]
-set frame_registers [list $frame_lb]
-for {set bit 0} {$bit < 7} {incr bit} {
-  lappend frame_registers [register "u_pick.desc_src\[$bit\]"]
-}
-set moved_cells {}
-if {$move_frame} {
-  lassign $loop_place loop_x loop_y
-  foreach reg $frame_registers {
-    $reg setLocation [expr {$loop_x - 3000}] $loop_y
-    $reg setPlacementStatus PLACED
-    lappend moved_cells $reg
-    foreach iterm [$reg getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] 1
+# Return a net that carries another net inverted: an inverter that the base already has on it, or a new one
+proc inverse_of {net name place} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^INVx} [[$inst getMaster] getName]] && [lsearch $::added $inst] < 0} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        dict set ::touched [$output getName] 1
+        incr ::inverters_found
+        return $output
       }
     }
   }
-  puts "eco_functional: frame_src and frame_lb registers moved beside the loop"
+  return [add_gate INVx2_ASAP7_75t_SL $name $place [list A $net]]
 }
+set inverters_found 0
 
-# Make the CONTROL flop, so that the loop can read it
-# Every axil_clk leaf lies far from the decision gates, so the flop sits at the leaf nearest the frame_lb
-# register's place in the base, and its QN drives the wire to the loop's enable.
-set leaf [nearest_leaf [centre [[lindex [dict get $qualifiers consume] 1] getInst]]]
-if {!$move_frame} {
-  set leaf [nearest_leaf [centre $frame_lb]]
-}
-# The flop's QN reaches the loop's enable, the write hold and the read path, so it is the strongest scan flop.
+# Load on start_write && aw_word == 0x002 && w_strb_full
+set write_a [decode_gate AND5x2_ASAP7_75t_L u_regs.control_write_a \
+  [list A [lindex $aw_word 0] B [lindex $aw_word 2] C [lindex $aw_word 3] D [lindex $aw_word 4] E [lindex $aw_word 5]]]
+set write_b [decode_gate AND5x2_ASAP7_75t_L u_regs.control_write_b \
+  [list A [lindex $aw_word 6] B [lindex $aw_word 7] C [lindex $aw_word 8] D [lindex $aw_word 9] E $idle]]
+set both_held [decode_gate NOR2x2_ASAP7_75t_L u_regs.control_both_held \
+  [list A [inverted u_regs.aw_held] B [inverted u_regs.w_held]]]
+set strobe [decode_gate NOR2x2_ASAP7_75t_L u_regs.control_write_strobe \
+  [list A [inverted u_regs.w_strb_full] B [lindex $aw_word 1]]]
+set write_place [driver_centroid [list $write_a $write_b $both_held $strobe]]
+set load [add_gate AND4x2_ASAP7_75t_L u_regs.control_load $write_place \
+  [list A $write_a B $write_b C $both_held D $strobe]]
+
+# The flop sits at the axil_clk leaf nearest the write decode. next = ~axil_rst & (load ? w_data[0] : CONTROL).
+set leaf [nearest_leaf $write_place]
 set control [odb::dbInst_create $block [$db findMaster SDFHx4_ASAP7_75t_L] $control_name]
 set control_out [odb::dbNet_create $block u_regs.loopback_suppress_n]
 [$control findITerm QN] connect $control_out
 $control setLocation {*}[centre $leaf]
 $control setPlacementStatus PLACED
 lappend added $control
-if {$move_frame} {
-  set enable [add_gate NOR2x2_ASAP7_75t_SL u_pick.suppress_enable $loop_place \
-    [list A [[$frame_lb findITerm QN] getNet] B $control_out]]
-} else {
-  set enable_here [add_gate NOR2x2_ASAP7_75t_SL u_pick.suppress_enable [centre $frame_lb] \
-    [list A [[$frame_lb findITerm QN] getNet] B $control_out]]
-  lassign [centre $frame_lb] lb_x lb_y
-  set enable [add_gate BUFx6f_ASAP7_75t_SL u_pick.suppress_enable_far \
-    [list [expr {($lb_x + [lindex $loop_place 0]) / 2}] [expr {($lb_y + [lindex $loop_place 1]) / 2}]] [list A $enable_here]]
-}
+set load_n [add_gate INVx2_ASAP7_75t_L u_regs.control_load_n [centre $control] [list A $load]]
+set reset [inverse_of [inverted axil_rst] u_regs.control_reset [centre $control]]
+set next [add_gate AOI221x1_ASAP7_75t_L u_regs.control_next [centre $control] \
+  [list A1 $load A2 [inverted "u_regs.w_data\[0\]"] B1 $load_n B2 $control_out C $reset]]
 
-# frame_src in both polarities beside the loop, and its decodes there
-set src_place $loop_place
-set src {}
-if {$move_frame} {
-  for {set bit 0} {$bit < 7} {incr bit} {
-    lappend src [add_gate INVx3_ASAP7_75t_SL u_pick.suppress_src_$bit $loop_place [list A [lindex $src_n $bit]]]
-  }
-} else {
-  # A strong inverter beside each register and a buffer halfway drive the wire to the loop, where an inverter
-  # makes the other polarity.
-  set src_far_n {}
-  for {set bit 0} {$bit < 7} {incr bit} {
-    set register_place [driver_centroid [list [lindex $src_n $bit]]]
-    set halfway [list [expr {([lindex $register_place 0] + [lindex $loop_place 0]) / 2}] \
-      [expr {([lindex $register_place 1] + [lindex $loop_place 1]) / 2}]]
-    set near [add_gate INVx4_ASAP7_75t_SL u_pick.suppress_src_$bit $register_place [list A [lindex $src_n $bit]]]
-    set far [add_gate BUFx4f_ASAP7_75t_SL u_pick.suppress_src_far_$bit $halfway [list A $near]]
-    lappend src $far
-    lappend src_far_n [add_gate INVx3_ASAP7_75t_SL u_pick.suppress_src_n_$bit $loop_place [list A $far]]
-  }
-  set src_n $src_far_n
-}
-proc literal {bit value} {
-  return [expr {$value ? [lindex $::src $bit] : [lindex $::src_n $bit]}]
-}
-# Two copies of each group and nibble decode, one for bits 0 and 1 of the nibble and one for bits 2 and 3, so that
-# none drives more than 17 loads
-foreach copy {0 1} suffix {{} _b} {
-  set group_select_$copy {}
-  for {set group 0} {$group < 6} {incr group} {
-    lappend group_select_$copy [add_gate AND3x4_ASAP7_75t_SL u_pick.suppress_group_$group$suffix $src_place \
-      [list A [literal 6 [expr {($group >> 2) & 1}]] B [literal 5 [expr {($group >> 1) & 1}]] C [literal 4 [expr {$group & 1}]]]]
-  }
-  set nibble_select_$copy {}
-  for {set nibble 0} {$nibble < 4} {incr nibble} {
-    lappend nibble_select_$copy [add_gate AND2x4_ASAP7_75t_SL u_pick.suppress_nibble_$nibble$suffix $src_place \
-      [list A [literal 3 [expr {($nibble >> 1) & 1}]] B [literal 2 [expr {$nibble & 1}]]]]
-  }
-}
-set group_select $group_select_0
-set nibble_select $nibble_select_0
-set bit_select {}
-for {set index 0} {$index < 4} {incr index} {
-  lappend bit_select [add_gate AND2x2_ASAP7_75t_SL u_pick.suppress_bit_$index $src_place \
-    [list A [literal 1 [expr {($index >> 1) & 1}]] B [literal 0 [expr {$index & 1}]]]]
-}
-
-# Each bit of frame_src's nibble, inverted: AND-OR of the 24 nibbles' bits with their group and nibble decodes
-set picked_n {}
-for {set index 0} {$index < 4} {incr index} {
-  set terms {}
-  for {set nibble_index 0} {$nibble_index < 24} {incr nibble_index} {
-    lappend terms [list [lindex [set group_select_[expr {$index / 2}]] [expr {$nibble_index / 4}]] \
-      [lindex [set nibble_select_[expr {$index / 2}]] [expr {$nibble_index % 4}]] \
-      [lindex $mask_n [expr {4 * $nibble_index + $index}]]]
-  }
-  set partial {}
-  for {set first 0} {$first < 24} {incr first 3} {
-    set inputs {}
-    foreach term [lrange $terms $first [expr {$first + 2}]] letter {A B C} {
-      lassign $term group nibble bit
-      lappend inputs ${letter}1 $group ${letter}2 $nibble ${letter}3 $bit
-    }
-    lappend partial [add_gate AO333x2_ASAP7_75t_SL u_pick.suppress_pick_${index}_[expr {$first / 3}] \
-      [driver_centroid [lmap term [lrange $terms $first [expr {$first + 2}]] {lindex $term 2}]] $inputs]
-  }
-  set none_a [add_gate NOR3x2_ASAP7_75t_SL u_pick.suppress_pick_${index}_a [driver_centroid $partial] \
-    [list A [lindex $partial 0] B [lindex $partial 1] C [lindex $partial 2]]]
-  set none_b [add_gate NOR3x2_ASAP7_75t_SL u_pick.suppress_pick_${index}_b [driver_centroid $partial] \
-    [list A [lindex $partial 3] B [lindex $partial 4] C [lindex $partial 5]]]
-  set none_c [add_gate NOR2x2_ASAP7_75t_SL u_pick.suppress_pick_${index}_c [driver_centroid $partial] \
-    [list A [lindex $partial 6] B [lindex $partial 7]]]
-  lappend picked_n [add_gate NAND3x2_ASAP7_75t_SL u_pick.suppress_pick_$index $loop_place \
-    [list A $none_a B $none_b C $none_c]]
-}
-
-# The mask bit at frame_src (the AND of two AOI22, each 1 unless its selected bit is set), and no set bit under it
-# in the nibble: bit k is clear or lies at or above frame_src[1:0]
-set set_low [add_gate AOI22x1_ASAP7_75t_SL u_pick.suppress_set_low $loop_place \
-  [list A1 [lindex $bit_select 0] A2 [lindex $picked_n 0] B1 [lindex $bit_select 1] B2 [lindex $picked_n 1]]]
-set set_high [add_gate AOI22x1_ASAP7_75t_SL u_pick.suppress_set_high $loop_place \
-  [list A1 [lindex $bit_select 2] A2 [lindex $picked_n 2] B1 [lindex $bit_select 3] B2 [lindex $picked_n 3]]]
-set at_most_2 [add_gate NAND2x2_ASAP7_75t_SL u_pick.suppress_bit_at_most_2 $src_place \
-  [list A [lindex $src 1] B [lindex $src 0]]]
-set below_clear [add_gate OA222x2_ASAP7_75t_SL u_pick.suppress_below $loop_place \
-  [list A1 [lindex $picked_n 0] A2 [lindex $bit_select 0] B1 [lindex $picked_n 1] B2 [lindex $src_n 1] \
-        C1 [lindex $picked_n 2] C2 $at_most_2]]
-set first_n [add_gate NAND3x2_ASAP7_75t_SL u_pick.suppress_first_n $loop_place \
-  [list A $set_low B $set_high C $below_clear]]
-
-# Nibble empties: the mask test's AND4 of a nibble's four inverted bits where it has one, else a new AND4
-proc nibble_empty {nibble_index} {
-  set bits [lrange $::mask_n [expr {4 * $nibble_index}] [expr {4 * $nibble_index + 3}]]
-  set names [lsort [lmap net $bits {$net getName}]]
-  foreach iterm [[lindex $bits 0] getITerms] {
-    set inst [$iterm getInst]
-    if {![string match AND4x* [[$inst getMaster] getName]] || [lsearch $::added $inst] >= 0} { continue }
-    set inputs {}
-    foreach pin {A B C D} {
-      lappend inputs [[[$inst findITerm $pin] getNet] getName]
-    }
-    if {[lsort $inputs] eq $names} {
-      return [[$inst findITerm Y] getNet]
-    }
-  }
-  incr ::nibbles_added
-  return [add_gate AND4x1_ASAP7_75t_SL u_pick.suppress_nibble_empty_$nibble_index [driver_centroid $bits] \
-    [list A [lindex $bits 0] B [lindex $bits 1] C [lindex $bits 2] D [lindex $bits 3]]]
-}
-set nibbles_added 0
-set nibble_empty {}
-for {set nibble_index 0} {$nibble_index < 24} {incr nibble_index} {
-  lappend nibble_empty [nibble_empty $nibble_index]
-}
-puts "eco_functional: nibble empties, [expr {24 - $nibbles_added}] from the mask test and $nibbles_added new"
-
-# Groups under frame_src's group: group g must be empty unless frame_src[6:4] <= g
-set group_empty {}
-for {set group 0} {$group < 5} {incr group} {
-  set quad [lrange $nibble_empty [expr {4 * $group}] [expr {4 * $group + 3}]]
-  lappend group_empty [add_gate AND4x1_ASAP7_75t_SL u_pick.suppress_group_empty_$group [driver_centroid $quad] \
-    [list A [lindex $quad 0] B [lindex $quad 1] C [lindex $quad 2] D [lindex $quad 3]]]
-}
-set group_at_most_1 [add_gate AND2x2_ASAP7_75t_SL u_pick.suppress_group_at_most_1 $src_place \
-  [list A [lindex $src_n 6] B [lindex $src_n 5]]]
-set group_at_most_2 [add_gate AOI21x1_ASAP7_75t_SL u_pick.suppress_group_at_most_2 $src_place \
-  [list A1 [lindex $src 5] A2 [lindex $src 4] B [lindex $src 6]]]
-set group_at_most_4 [add_gate OAI21x1_ASAP7_75t_SL u_pick.suppress_group_at_most_4 $src_place \
-  [list A1 [lindex $src 5] A2 [lindex $src 4] B [lindex $src 6]]]
-set group_at_most [list [lindex $group_select 0] $group_at_most_1 $group_at_most_2 [lindex $src_n 6] $group_at_most_4]
-set lower_groups_a [add_gate OA22x2_ASAP7_75t_SL u_pick.suppress_lower_groups_a $loop_place \
-  [list A1 [lindex $group_empty 0] A2 [lindex $group_at_most 0] B1 [lindex $group_empty 1] B2 [lindex $group_at_most 1]]]
-set lower_groups_b [add_gate OA22x2_ASAP7_75t_SL u_pick.suppress_lower_groups_b $loop_place \
-  [list A1 [lindex $group_empty 2] A2 [lindex $group_at_most 2] B1 [lindex $group_empty 3] B2 [lindex $group_at_most 3]]]
-set lower_groups_c [add_gate OR2x2_ASAP7_75t_SL u_pick.suppress_lower_groups_c $loop_place \
-  [list A [lindex $group_empty 4] B [lindex $group_at_most 4]]]
-
-# Nibbles under frame_src's nibble in its group: nibble n must be empty unless frame_src[3:2] <= n
-set nibble_at_most_2 [add_gate NAND2x2_ASAP7_75t_SL u_pick.suppress_nibble_at_most_2 $src_place \
-  [list A [lindex $src 3] B [lindex $src 2]]]
-set lower_in_group {}
-for {set group 0} {$group < 6} {incr group} {
-  set base [expr {4 * $group}]
-  lappend lower_in_group [add_gate OA222x2_ASAP7_75t_SL u_pick.suppress_lower_nibbles_$group \
-    [driver_centroid [lrange $nibble_empty $base [expr {$base + 2}]]] \
-    [list A1 [lindex $nibble_empty $base] A2 [lindex $nibble_select 0] \
-          B1 [lindex $nibble_empty [expr {$base + 1}]] B2 [lindex $src_n 3] \
-          C1 [lindex $nibble_empty [expr {$base + 2}]] C2 $nibble_at_most_2]]
-}
-set lower_nibbles_a [add_gate AO222x2_ASAP7_75t_SL u_pick.suppress_lower_nibbles_a $loop_place \
-  [list A1 [lindex $group_select 0] A2 [lindex $lower_in_group 0] B1 [lindex $group_select 1] B2 [lindex $lower_in_group 1] \
-        C1 [lindex $group_select 2] C2 [lindex $lower_in_group 2]]]
-set lower_nibbles_b [add_gate AO222x2_ASAP7_75t_SL u_pick.suppress_lower_nibbles_b $loop_place \
-  [list A1 [lindex $group_select 3] A2 [lindex $lower_in_group 3] B1 [lindex $group_select 4] B2 [lindex $lower_in_group 4] \
-        C1 [lindex $group_select 5] C2 [lindex $lower_in_group 5]]]
-set lower_nibbles [add_gate OR2x2_ASAP7_75t_SL u_pick.suppress_lower_nibbles $loop_place \
-  [list A $lower_nibbles_a B $lower_nibbles_b]]
-
-set armed [add_gate AND5x1_ASAP7_75t_SL u_pick.suppress_armed $loop_place \
-  [list A $lower_groups_a B $lower_groups_b C $lower_groups_c D $lower_nibbles E $enable]]
-set armed_n [add_gate INVx2_ASAP7_75t_SL u_pick.suppress_armed_n $loop_place [list A $armed]]
-
-# Gate each decision gate's earlier input, so that the qualifier nets keep their drivers and loads
-# Each gate is an AND of its two inputs, so either input may carry the suppression.
-foreach gate {consume push drop} {
-  lassign [dict get $qualifiers $gate] net driver
-  set gate_inst [$driver getInst]
-  if {![string match AND2x* [[$gate_inst getMaster] getName]]} {
-    utl::error FLW 949 "eco_functional: u_pick.u_${gate}_gate is [[$gate_inst getMaster] getName], not an AND2"
-  }
-  set chosen ""
-  foreach pin {A B} {
-    set path [lindex [find_timing_paths -through [get_nets [[[$gate_inst findITerm $pin] getNet] getName]] -path_delay max] 0]
-    set slack [get_property $path slack]
-    if {$chosen eq "" || $slack > $chosen_slack} {
-      set chosen $pin
-      set chosen_slack $slack
-    }
-  }
-  set input [$gate_inst findITerm $chosen]
-  set decided [[$input getNet] getName]
-  # kept = input & ~(first & armed), in one OA21 so that the late first_n meets the gate after one cell
-  set kept [add_gate OA21x2_ASAP7_75t_SL u_pick.${gate}_keep [centre $gate_inst] \
-    [list A1 $first_n A2 $armed_n B [$input getNet]]]
-  $input connect $kept
-  dict set touched [$kept getName] 1
-  puts [format "eco_functional: %s gate input %s (%s, %.1f ps of slack) now through u_pick.%s_keep" \
-    $gate $chosen $decided $chosen_slack $gate]
-}
-
-# --- Register file: CONTROL write and read ---------------------------------------------------------------------
-# Load w_data[0] on start_write && aw_word == 0x002 && w_strb_full, hold otherwise, clear on axil_rst
-set aw_word {}
-for {set bit 0} {$bit < 10} {incr bit} {
-  lappend aw_word [inverted "u_regs.aw_word\[$bit\]"]
-}
-set idle [inverted u_regs.busy]
-set write_inputs [list {*}$aw_word $idle [inverted u_regs.aw_held] [inverted u_regs.w_held] [inverted u_regs.w_strb_full]]
-set write_place [driver_centroid $write_inputs]
-set address_low [add_gate AND4x1_ASAP7_75t_L u_regs.control_write_low $write_place \
-  [list A [lindex $aw_word 0] B [lindex $aw_word 2] C [lindex $aw_word 3] D [lindex $aw_word 4]]]
-set address_high [add_gate AND4x1_ASAP7_75t_L u_regs.control_write_high $write_place \
-  [list A [lindex $aw_word 5] B [lindex $aw_word 6] C [lindex $aw_word 7] D [lindex $aw_word 8]]]
-set address_top [add_gate AND2x2_ASAP7_75t_L u_regs.control_write_top $write_place \
-  [list A [lindex $aw_word 9] B $idle]]
-set held [add_gate NOR2x1_ASAP7_75t_L u_regs.control_write_held $write_place \
-  [list A [inverted u_regs.aw_held] B [inverted u_regs.w_held]]]
-set strobe [add_gate NOR2x1_ASAP7_75t_L u_regs.control_write_strobe $write_place \
-  [list A [inverted u_regs.w_strb_full] B [lindex $aw_word 1]]]
-set load [add_gate AND5x1_ASAP7_75t_L u_regs.control_load $write_place \
-  [list A $address_low B $address_high C $address_top D $held E $strobe]]
-set load_n [add_gate INVx1_ASAP7_75t_L u_regs.control_load_n [centre $control] [list A $load]]
-set next_n [add_gate AOI22x1_ASAP7_75t_L u_regs.control_next_n [centre $control] \
-  [list A1 $load A2 [inverted "u_regs.w_data\[0\]"] B1 $load_n B2 $control_out]]
-set next [add_gate AND2x2_ASAP7_75t_L u_regs.control_next [centre $control] \
-  [list A [inverted axil_rst] B $next_n]]
-
-# Read bit 0 as CONTROL on ~core_wait && start_read && ar_word == 0x002, where it reads 0 now
-set ar_word {}
-for {set bit 0} {$bit < 10} {incr bit} {
-  lappend ar_word [inverted "u_regs.ar_word\[$bit\]"]
-}
+# Read bit 0 as CONTROL on start_read && ~core_wait && ar_word == 0x002, where it reads 0 now
+# The address and core_wait terms are formed by the ar_word registers and travel as one strong net to the read
+# flop's corner, where the handshake terms and the flop's value join them.
+set read_a [decode_gate AND5x2_ASAP7_75t_L u_regs.control_read_a \
+  [list A [lindex $ar_word 0] B [lindex $ar_word 2] C [lindex $ar_word 3] D [lindex $ar_word 4] E [lindex $ar_word 5]]]
+set read_b [decode_gate AND5x2_ASAP7_75t_L u_regs.control_read_b \
+  [list A [lindex $ar_word 6] B [lindex $ar_word 7] C [lindex $ar_word 8] D [lindex $ar_word 9] \
+    E [inverted u_regs.core_wait]]]
+set word_1 [inverse_of [lindex $ar_word 1] u_regs.control_read_word_1 [driver_centroid [list [lindex $ar_word 1]]]]
+set read_address [decode_gate AND3x4_ASAP7_75t_L u_regs.control_read_address \
+  [list A $read_a B $read_b C $word_1] [driver_centroid [list $read_a $read_b]]]
+set read_held [add_gate NOR3x1_ASAP7_75t_L u_regs.control_read_held [centre $control] \
+  [list A [inverted u_regs.ar_held] B $control_out C $both_held]]
 set read_flop [register "u_regs.s_axil_rdata\[0\]"]
-set read_place [centre $read_flop]
-set read_low [add_gate AND4x1_ASAP7_75t_L u_regs.control_read_low $read_place \
-  [list A [lindex $ar_word 0] B [lindex $ar_word 2] C [lindex $ar_word 3] D [lindex $ar_word 4]]]
-set read_high [add_gate AND4x1_ASAP7_75t_L u_regs.control_read_high $read_place \
-  [list A [lindex $ar_word 5] B [lindex $ar_word 6] C [lindex $ar_word 7] D [lindex $ar_word 8]]]
-set read_top [add_gate AND3x1_ASAP7_75t_L u_regs.control_read_top $read_place \
-  [list A [lindex $ar_word 9] B [inverted u_regs.core_wait] C $idle]]
-set read_free [add_gate OR2x2_ASAP7_75t_L u_regs.control_read_free $read_place \
-  [list A [inverted u_regs.aw_held] B [inverted u_regs.w_held]]]
-set read_held [add_gate NOR3x1_ASAP7_75t_L u_regs.control_read_held $read_place \
-  [list A [inverted u_regs.ar_held] B [lindex $ar_word 1] C $control_out]]
-set read_select [add_gate AND5x1_ASAP7_75t_L u_regs.control_read $read_place \
-  [list A $read_low B $read_high C $read_top D $read_free E $read_held]]
 set read_data [odb::dbNet_create $block u_regs.control_read_data]
 set read_next [[$read_flop findITerm D] getNet]
 [$read_flop findITerm D] connect $read_data
-add_gate OR2x2_ASAP7_75t_L u_regs.control_read_merge $read_place [list A $read_next B $read_select] $read_data
+add_gate AO32x2_ASAP7_75t_L u_regs.control_read_merge [centre $read_flop] \
+  [list A1 $read_address A2 $idle A3 $read_held B1 $read_next B2 $read_next] $read_data
+
+# --- Pick loop: the mask loads without the source VF's bit -------------------------------------------------------
+# mask <= la_bitmap & ~source_bit at la_pop, with source_bit the one-hot of la_src below NUM_VF while
+# loopback_suppress and la_lb are set. Synthesis merged the lookahead's head select into the loop's registers, so
+# la_src, la_lb and la_bitmap have no nets of their own: the stage selects la_src again from the three entries,
+# and gates each mask register's load leg (mask_load.tcl) with an OA31 of inverted decodes. The qualifier nets,
+# pick_vf, the credit bank and the drop counter keep their logic.
+source $::env(MCR_FLOW_DIR)/scripts/mask_load.tcl
+
+set num_vf 0
+while {[dict exists $registers "u_pick.mask\[$num_vf\]"]} { incr num_vf }
+if {$num_vf != 96} {
+  utl::error FLW 948 "eco_functional: $num_vf mask registers, the patch is drawn for 96"
+}
+set legs {}
+set mask_flops {}
+for {set bit 0} {$bit < $num_vf} {incr bit} {
+  set flop [register "u_pick.mask\[$bit\]"]
+  lappend mask_flops $flop
+  set leg [mask_load_leg $flop $bit]
+  if {$leg eq ""} {
+    utl::error FLW 951 "eco_functional: mask\[$bit\] has no load leg"
+  }
+  if {[lindex $leg 1] != 0} {
+    utl::error FLW 952 "eco_functional: mask\[$bit\] takes its load leg inverted"
+  }
+  lappend legs [lindex $leg 0]
+}
+proc inst_centroid {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [centre $inst] cx cy
+    set x [expr {$x + $cx}]
+    set y [expr {$y + $cy}]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+proc between {from to fraction} {
+  return [list [expr {round([lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0]))}] \
+    [expr {round([lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1]))}]]
+}
+set decode_place [inst_centroid $mask_flops]
+
+# Each entry's select with the enable and its loopback flag: the pointer's low bit, CONTROL and lb, all inverted
+set pointer_n0 [inverted "u_expand.la_rd_ptr\[0\]"]
+set pointer_n1 [inverted "u_expand.la_rd_ptr\[1\]"]
+set pointer_place [driver_centroid [list $pointer_n0 $pointer_n1]]
+set pointer_0 [inverse_of $pointer_n0 u_expand.suppress_pointer_0 $pointer_place]
+set pointer_1 [inverse_of $pointer_n1 u_expand.suppress_pointer_1 $pointer_place]
+# la_rd_ptr[1]'s QN already drives some twenty loads at close to the slew limit, so the selects read a copy of it
+# made from the base's strong inverter on it.
+set pointer_copy_n1 [add_gate INVx3_ASAP7_75t_SL u_expand.suppress_pointer_n_1 $pointer_place [list A $pointer_1]]
+set control_far [add_gate BUFx12f_ASAP7_75t_SL u_regs.loopback_suppress_far \
+  [between [centre $control] $pointer_place 0.33] [list A $control_out]]
+set armed {}
+foreach entry {0 1 2} low_n [list $pointer_0 $pointer_n0 $pointer_0] {
+  set flag_n [inverted "u_expand.g_lookahead\[$entry\].lb"]
+  lappend armed [add_gate NOR3x2_ASAP7_75t_SL u_expand.suppress_armed_$entry [driver_centroid [list $flag_n]] \
+    [list A $low_n B $control_far C $flag_n]]
+}
+
+# la_src inverted, 0 unless the head is armed: (~p1 & ~p0 & armed0 & ~e0) | (~p1 & p0 & armed1 & ~e1) |
+# (p1 & ~p0 & armed2 & ~e2), so that a source of 127, which decodes to no VF, stands for no suppression. The
+# unused pointer value 3 selects no entry.
+set source_n {}
+set source {}
+for {set bit 0} {$bit < 7} {incr bit} {
+  set entries {}
+  foreach entry {0 1 2} {
+    lappend entries [inverted "u_expand.g_lookahead\[$entry\].src\[$bit\]"]
+  }
+  set entry_place [driver_centroid $entries]
+  set head_n [add_gate AO333x2_ASAP7_75t_SL u_expand.suppress_source_n_$bit $entry_place \
+    [list A1 $pointer_copy_n1 A2 [lindex $armed 0] A3 [lindex $entries 0] \
+          B1 $pointer_copy_n1 B2 [lindex $armed 1] B3 [lindex $entries 1] \
+          C1 $pointer_1 C2 [lindex $armed 2] C3 [lindex $entries 2]]]
+  set far_n [add_gate BUFx12f_ASAP7_75t_SL u_pick.suppress_source_far_n_$bit [between $entry_place $decode_place 0.33] \
+    [list A $head_n]]
+  lappend source_n $far_n
+  lappend source [add_gate INVx3_ASAP7_75t_SL u_pick.suppress_source_$bit $decode_place [list A $far_n]]
+}
+
+# Decodes beside the mask registers, each high unless la_src has its value: la_src[6:4], la_src[3:2], la_src[1:0]
+proc differs {bit value} {
+  return [expr {$value ? [lindex $::source_n $bit] : [lindex $::source $bit]}]
+}
+set group_n {}
+for {set group 0} {$group < 6} {incr group} {
+  lappend group_n [add_gate OR3x2_ASAP7_75t_SL u_pick.suppress_group_n_$group \
+    [inst_centroid [lrange $mask_flops [expr {16 * $group}] [expr {16 * $group + 15}]]] \
+    [list A [differs 6 [expr {($group >> 2) & 1}]] B [differs 5 [expr {($group >> 1) & 1}]] C [differs 4 [expr {$group & 1}]]]]
+}
+set nibble_n {}
+set index_n {}
+for {set value 0} {$value < 4} {incr value} {
+  lappend nibble_n [add_gate OR2x4_ASAP7_75t_SL u_pick.suppress_nibble_n_$value $decode_place \
+    [list A [differs 3 [expr {($value >> 1) & 1}]] B [differs 2 [expr {$value & 1}]]]]
+  lappend index_n [add_gate OR2x4_ASAP7_75t_SL u_pick.suppress_index_n_$value $decode_place \
+    [list A [differs 1 [expr {($value >> 1) & 1}]] B [differs 0 [expr {$value & 1}]]]]
+}
+
+# Gate each mask register's load leg beside the cell that takes it
+for {set bit 0} {$bit < $num_vf} {incr bit} {
+  set iterm [lindex $legs $bit]
+  set kept [add_gate OA31x2_ASAP7_75t_SL u_pick.suppress_load_$bit [centre [$iterm getInst]] \
+    [list A1 [lindex $group_n [expr {$bit >> 4}]] A2 [lindex $nibble_n [expr {($bit >> 2) & 3}]] \
+      A3 [lindex $index_n [expr {$bit & 3}]] B1 [$iterm getNet]]]
+  $iterm connect $kept
+}
+puts "eco_functional: $num_vf mask load legs gated, $inverters_found inverters of the base reused"
 
 # --- CONTROL flop: on its axil_clk leaf and into an axil_clk chain --------------------------------------------
 [$control findITerm D] connect $next
 
-# Legalize with every existing cell locked, except the registers that the stage moves
+# Legalize with every existing cell locked
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
-      && [lsearch $moved_cells $inst] < 0} {
+  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -623,8 +492,15 @@ foreach gate {consume push drop} {
   report_checks -through [get_nets [[lindex [dict get $qualifiers $gate] 0] getName]] -path_delay max -corner slow \
     -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/eco_functional_${gate}.rpt
 }
-report_checks -through [get_nets u_pick.suppress_first_n_net] -path_delay max -corner slow -fields {slew cap fanout} -digits 1 \
-  > $::env(REPORTS_DIR)/eco_functional_suppress.rpt
+report_checks -through [get_nets u_regs.loopback_suppress_far_net] -path_delay max -corner slow -fields {slew cap fanout} \
+  -digits 1 > $::env(REPORTS_DIR)/eco_functional_suppress.rpt
+set mask_paths {}
+foreach flop $mask_flops {
+  lappend mask_paths [get_property [lindex [find_timing_paths -to [get_pins [$flop getName]/D] -path_delay max -corner slow] 0] slack]
+}
+puts [format "eco_functional: placed, mask registers' D setup slack %.1f ps at worst" [tcl::mathfunc::min {*}$mask_paths]]
+report_check_types -max_slew -violators > $::env(REPORTS_DIR)/eco_functional_slew.rpt
+puts [format "eco_functional: placed, worst slew check slack %.1f ps (report eco_functional_slew.rpt)" [sta::max_slew_check_slack]]
 foreach pin [list $control_name/D $control_name/QN] {
   set path [lindex [find_timing_paths -through [get_pins $pin] -path_delay max -corner slow] 0]
   puts [format "eco_functional: placed, through %s setup slack %.1f ps at %s" $pin [get_property $path slack] \

@@ -76,7 +76,8 @@ Tools the project needs: `signoff` (the sign-off command; only its SIGNOFF PASS 
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage, in `build/flow`; `make final` ends with the GDS. NUM_CORES (4) sets the threads up to global routing, ROUTE_THREADS (10) those of detailed routing and the ECO stages |
 | `make eco-src` | a copy of the sources with the loopback ECO's patches (`eco/`) applied, and a design description for its bench |
 | `make eco-synth` | the patched RTL synthesized as the flow does, into `build/eco/1_synth.v`, the ECO's reference for equivalence |
-| `make eco-functional` | the loopback ECO (`flow/scripts/eco_functional.tcl`) on the base's routed database, in the variant `eco_functional`: the CONTROL flop on an axil_clk leaf and into scan chain 15, the suppression from the mask and frame_src registers on the decision inputs of the three qualifier gates, threshold swaps on the failing paths (ECO_SWAPS, 300), incremental routing, fill, the final report and GDS |
+| `make eco-functional` | the loopback ECO (`flow/scripts/eco_functional.tcl`) on the base's routed database, in the variant `eco_functional`: the CONTROL flop and its decode by the register file's registers, on an axil_clk leaf and into scan chain 15; the head's source VF selected again from the lookahead entries and decoded by the mask registers; an OA31 on each mask register's load leg; threshold swaps on any failing paths (ECO_SWAPS, 300); incremental routing, fill, the final report and GDS |
+| `make eco-cut-points` | the slow corner's slack, arrival and loads at each net or pin where the loopback suppression could cut in, on the base's routed layout (`build/eco/cut_points.log`) |
 | `make eco`, `make eco0` | the timing ECO stage on the routed database (`flow/scripts/eco.tcl`, two rounds), and a round without edits that must give the layout back |
 | `make views-all` | both revisions' hand-off views in `build/views/base` and `build/views/eco` (GDS, abstract LEF, Liberty at SS, TT and FF each from a session of its own, SPEF per corner, netlist, mode SDC), each read back against its own sign-off run; `make views` and `make views-check` do one revision |
 | `make prove-credit-bank` | the unbounded proof (PDR, at four VFs) that the credit bank's outputs match those of its frozen revision at every edge after reset |
