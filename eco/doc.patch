@@ -11,7 +11,7 @@
  0x00C               STATUS       RO    [0] INIT_DONE: core out of reset and initialized
  0x010               GT_INDEX     RW    [7:0] group for GT_COMMAND
  0x014               GT_COMMAND   WO    1: write GT_DATA0-3 to group GT_INDEX;
-@@ -181,6 +181,68 @@
+@@ -181,6 +181,70 @@
  ``bvalid`` and ``rvalid`` stay high with their data until ``bready`` or
  ``rready`` is high at an axil_clk edge.
  
@@ -74,13 +74,15 @@
 +Core reset alone                               The bit keeps its value.
 +Register reset                                 The bit is 0 from the axil_clk edge at
 +                                               which the register reset acts (two edges
-+                                               after ``axil_rst_n`` is sampled low).
++                                               after ``axil_rst_n`` is sampled low). A
++                                               frame already in the loop keeps the
++                                               value that it was loaded with.
 +=============================================  ===========================================
 +
  Meeting requests
  ----------------
  
-@@ -239,7 +301,10 @@
+@@ -239,7 +303,10 @@
                                                   slot is freed once written.
  Group index with no bitmap written since power   The bitmap is whatever the macro holds;
  up                                               software must write every group it uses.
@@ -107,7 +109,7 @@
  
  In cycle *n*:
  
-@@ -579,15 +583,83 @@
+@@ -579,15 +583,86 @@
  and stacked vias. M6 carries no straps, so that the crossing over the staging
  row keeps its tracks.
  
@@ -167,36 +169,39 @@
 +
 +The synthesized base has no net of its own for the head's bitmap or source VF,
 +because synthesis merges the lookahead select into the D logic of each mask
-+flop: an AO21 with la_pop on A1 and the bitmap leg on A2 for 81 bits, and an
-+OA21 with the inverted la_pop or an OAI21 with a NAND2 for the rest. The ECO
-+finds, in the D cone of each mask[v] flop, the net nearest D whose fan-in
-+holds only the lookahead's bitmap[v] registers and its read pointer, and puts
-+an OA31 on it. The leg becomes leg & (Gn | Qn | Rn), where Gn is low when the
-+enable is set and la_src[6:4] selects the group of *v*, and Qn and Rn are the
-+inverted two-bit decodes of la_src[3:2] and la_src[1:0] at *v*. The enable is
-+the flop anded with the head's loopback flag.
++flop: an AO21 with la_pop on one input and the bitmap leg on the other for 82
++bits, an OA21 with the inverted la_pop for 13, and an OAI21 with a NAND2 for
++one. The ECO finds, in the D cone of each mask[v] flop, the net nearest D whose
++fan-in holds only the lookahead's bitmap[v] registers and its read pointer,
++and puts an OA31 on it. The leg becomes leg & (Gn | Qn | Rn), where Gn is low
++when la_src[6:4] selects the group of *v*, and Qn and Rn are the inverted
++two-bit decodes of la_src[3:2] and la_src[1:0] at *v*.
 +
-+The head's source VF and loopback flag are rebuilt from the three entries'
-+registers. Inverted selects are decoded from the read pointer, and one OA222
-+per bit gives the inverted value, with inverters for the other polarity. The
-+rebuilt values read 0 at the unused pointer value 3, as the base synthesis
-+resolves that read.
++The head's source VF is rebuilt from the three entries' registers, which sit
++some 120 um west of the mask flops. Each entry is armed by a NOR3 of its read
++pointer's low bit, the inverted flop and its own loopback flag, and one AO333
++for each bit gives the inverted source VF of the armed head. With no entry
++armed, or at the unused pointer value 3, the source reads 127, which decodes to
++no VF. A BUFx12f carries each bit, and the flop's value, over the long wires,
++and the decodes sit beside the mask flops. The CONTROL write and read decodes
++sit by the registers that they read, so that those registers keep short wires.
 +
 +=========================================  ==========
 +Part                                       Gates
 +=========================================  ==========
 +OA31 on the mask flops' bitmap legs        96
-+OA222 for the source VF and loopback flag  8
-+Inverters                                  7
-+Read pointer selects                       3 to 5
-+Enable                                     1
-+Group decodes                              6
-+Two-bit decodes                            8
-+CONTROL write decode and read path         16
-+Total                                      145 to 147
++Entry selects (NOR3)                       3
++Source VF (AO333)                          7
++Read pointer copy                          1
++Buffers on the long wires                  8
++Inverters and decodes beside the mask      21
++CONTROL write, hold, read and merge        12
++Total                                      148
 +=========================================  ==========
 +
-+That is 145 to 147 of the 150 gates, and the CONTROL flop.
++That is 148 of the 150 gates, and the CONTROL flop. Four inverters that the
++base already has (on the read pointer's bits, axil_rst and ar_word[1]) give the
++other polarities that the gates need.
 +
 +A write to CONTROL loads the flop at the axil_clk edge at which ``bvalid``
 +rises, and a frame that the loop loads in the core cycle that starts at that
