@@ -7,7 +7,9 @@ budgets were recomputed. Each row below is a fault that was shown with a
 failing case, the fix now in the specification, and the testbench run or flow
 run that covers it. A second reading of the plan added rows S1 to S4, and a reading of the
 credit bank's read ahead (specification, Credit bank) against the frozen bank
-and the reference model added rows C1 to C4. Runs are
+and the reference model added rows C1 to C4. A reading of the loopback ECO's fourth
+form (the source VF's bit cleared as the frame enters the pick loop) against
+the interface's section Loopback suppression added rows L1 to L7. Runs are
 named as the testbench's plusargs (``test=r1`` and so on) or as the flow run in
 the runs table.
 
@@ -75,7 +77,13 @@ Findings
      - Three central qualifier nets (consume_credit, push_copy, count_drop)
        kept through synthesis, with the encoded VF index in the same cycle and
        slack left for a 7-bit compare.
-     - ECO run (not built yet)
+     - The base kept the three nets, but left consume_credit 55.5 ps of slack
+       at the slow corner, not the compare's time. The forms that gated the
+       qualifiers missed setup: the compare by 581.7 ps (r14f), the
+       suppression from the mask and frame_src registers by 177.4 ps (r17f).
+       The fourth form clears the source VF's bit at the mask load and
+       leaves the qualifiers as they are (runs record Loopback ECO at the
+       mask load, run r18f).
    * - R7
      - A clock trunk to the middle of the north band left sinks up to 490 um of
        route from the port, 420 to 465 ps at the slow corner.
@@ -188,3 +196,61 @@ Findings
        is, and base and amount load only behind the decode clock gate and are
        used only under the decode hit.
      - ``make check-four-state``, gate-level simulation in sign-off
+   * - L1
+     - The source VF no longer takes a decision cycle: with members {2, 5, 9}
+       and source 2, VF 5 is decided one cycle earlier than when the
+       suppressed decision took its cycle, and the frame ends one cycle
+       earlier. The requirements describe the suppressed copy as taking its
+       decision cycle like a drop.
+     - serious
+     - The interface and the specification state the new timing, and the
+       reference model clears the bit at its load. The departure from the
+       requirements' wording stands as an open item.
+     - ``test=loopback`` (copy stream compared with the model cycle for
+       cycle, cases source first, middle and last)
+   * - L2
+     - With the source VF the last member, the frame's expansion is done at
+       the last other member's decision, and the slot and lookahead free one
+       cycle earlier (``s_axis_tready`` differs from the earlier model).
+     - minor
+     - The interface's case table gives the new end.
+     - ``test=loopback`` (source last)
+   * - L3
+     - The bit is sampled when the frame is loaded into the loop, not at the
+       source VF's decision: with members {4, 8, ..., 24}, source 12, and
+       ``bvalid`` first high in the source's decision cycle, VF 12 gets its
+       copy.
+     - serious
+     - The interface gives the load cycle as the sampling point.
+     - ``test=loopback``, CONTROL write sweep (writes of 1 and 0 meet the
+       load in the response cycle and one cycle before it)
+   * - L4
+     - A frame that stalls in the loop on a full copy queue keeps the
+       suppression that it was loaded with, even if CONTROL is written during
+       the stall. An idle loop loads a frame while the copy queue is full.
+     - minor
+     - The interface's case table states both.
+     - ``test=loopback``, random traffic (stalls on a frame whose source bit
+       was cleared). A write during such a stall is not tested.
+   * - L5
+     - A register reset while a frame is in the loop leaves that frame's
+       suppression in place. Frames loaded after the reset acts use 0.
+     - minor
+     - The interface's case table states it.
+     - not tested (the bench resets the register side without traffic)
+   * - L6
+     - The lookahead pointer never reads 3, but equivalence compares next
+       states over every state. The base synthesis reads the head's source,
+       flag and bitmap as 0 there.
+     - minor
+     - The layout form's rebuilt select reads source 127 (no VF) at pointer
+       3, and the gated load leg reads 0 there.
+     - sign-off's equiv on the ECO revision (run r18f)
+   * - L7
+     - The plan of the layout form counted 81 AO21 gates on the mask
+       registers' D inputs. The base has 82, one with the load leg on the
+       other input, besides 13 OA21 and one OAI21.
+     - minor
+     - The stage finds each register's load leg by its fan-in, whatever the
+       gate.
+     - the stage's log (96 load legs gated)

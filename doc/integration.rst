@@ -5,9 +5,9 @@ Ulysses-MCR is one flat ASAP7 block with 12 SRAM macros, and the chip holds two
 instances of it, one for each 200 Gb/s port. This guide is for you if you place
 those instances, route to them and time them at the top. Every figure comes
 from run r16, the signed-off base revision, unless a row names another run.
-Release 1.0's run r17 rebuilt the same base layout from a clean checkout, with
-equal database checksums at every stage, and signed it off with the same
-figures. The ports and registers themselves are given in the Ulysses-MCR
+Release 1.0's run r17 and release 1.1's run r18 rebuilt the same base layout
+from a clean checkout, with equal database checksums at every stage, and signed
+it off with the same figures. The ports and registers themselves are given in the Ulysses-MCR
 interface document.
 
 Views
@@ -17,11 +17,12 @@ Views
 ``build/views/REVISION``. ``VIEWS_RESULTS`` names the routed results (the base
 variant's by default) and ``VIEWS_REVISION`` the folder. The r16 views were
 made with ``VIEWS_RESULTS`` on r16's routed results and ``VIEWS_REVISION=r16``.
-For release 1.0, ``make views-all`` in run r17 built ``build/views/base`` and
-``build/views/eco`` and read each back against its own sign-off run: both pass
-at SS, TT and FF. The base views' differences from sign-off equal r16's, and the
-ECO views' lie within 0.3 ps of them (input setup +42.6 ps at SS, median over
-the ports).
+For release 1.1, run r18 built ``build/views/base`` and ``build/views/eco``
+with ``make views`` and ``make views-check`` for each revision (the two halves
+of ``make views-all``) and read each back against its own sign-off run: both
+pass at SS, TT and FF. The base views' differences from sign-off equal r16's,
+and the ECO views' lie within 0.2 ps of them (input setup +42.1 ps at SS,
+median over the ports).
 
 ==================================  ===============================================
 File                                Content
@@ -282,11 +283,11 @@ Chains   Clock       Flops each              Inverting
 15       axil_clk    281                     yes
 =======  ==========  ======================  ======================
 
-These lengths are from the project's scan check on r16, and r17 has the same
-layout. A full load takes 820 shift cycles. In the ECO revision the CONTROL
-flop joins chain 15 ahead of ``u_regs.core_wait``, so that chain holds 282
-flops and, since the new SDFHx1 inverts too, no longer inverts. The other
-chains are unchanged (project scan check on r17f).
+These lengths are from the project's scan check on r16, and r17 and r18 have
+the same layout. A full load takes 820 shift cycles. In the ECO revision the
+CONTROL flop joins chain 15 ahead of ``axil_rst_n_port``, so that chain holds
+282 flops and, since the new SDFHx4 inverts too, no longer inverts. The other
+chains are unchanged (project scan check on r18f).
 
 Power
 -----
@@ -320,46 +321,48 @@ evenly across them.
 Revisions
 ---------
 
-Release 1.0 holds two revisions of the block, both built by run r17 from one
+Release 1.1 holds two revisions of the block, both built by run r18 from one
 clean checkout.
 
 ==========  ==========================================  ======================
 Revision    Content                                     Views
 ==========  ==========================================  ======================
-base        r17, the same layout as r16, signed off     ``build/views/base``
-ECO         r17f, the base layout with CONTROL bit 0    ``build/views/eco``
+base        r18, the same layout as r16 and r17,        ``build/views/base``
+            signed off
+ECO         r18f, the base layout with CONTROL bit 0    ``build/views/eco``
             (LOOPBACK_SUPPRESS) added by the loopback
-            ECO; not signed off
+            ECO; signed off
 ==========  ==========================================  ======================
 
 ID and CONFIG read the same in both revisions. To tell them apart, software
 writes 1 to CONTROL (0x008) and reads it back: the base revision ignores the
 write and reads 0, and the ECO revision reads 1. Write 0 again afterwards,
 because while the bit is set the ECO revision sends no copy of a loopback
-frame to the frame's own source VF. That decision still takes its cycle, but
-consumes no credit and counts no drop, and every other member of the group gets
-its copy or drop as before. The bit resets to 0 with axil_rst_n and keeps its
-value through a core reset, so the ECO revision behaves exactly as the base
-until software sets it (interface document, section Loopback suppression).
+frame to the frame's own source VF. The pick loop clears that VF's bit as it
+loads the frame, so the VF takes no decision cycle, consumes no credit and
+counts no drop, and every other member of the group gets its copy or drop as
+before, one cycle earlier if it lies above the source VF. A frame keeps the
+value of the bit that it was loaded with. The bit resets to 0 with
+axil_rst_n and keeps its value through a core reset, so the ECO revision
+behaves exactly as the base until software sets it (interface document,
+section Loopback suppression).
 
 The ECO revision has the base's outline, pins, pin order, power grid and clock
 tree, with the CONTROL flop as one more axil_clk sink, so this guide's
 placement, layers, budgets and power figures hold for both. Its sign-off of
-r17f differs from the base in these figures:
+r18f differs from the base in these figures:
 
 ===================================  ==================  ==================
-Figure (sign-off, slow corner        Base (r17)          ECO (r17f)
+Figure (sign-off, slow corner        Base (r18)          ECO (r18f)
 unless stated)
 ===================================  ==================  ==================
-Setup, func                          +11.0 ps            -177.4 ps
-Hold, fast corner                    +4.4 ps             +4.7 ps
-Mean insertion, core_clk / axil_clk  263.3 / 265.2 ps    263.8 / 266.2 ps
-Port skew, core_clk                  26.1 ps             26.5 ps
+Setup, func                          +11.0 ps            +10.6 ps
+Hold, fast corner                    +4.4 ps             +4.6 ps
+Mean insertion, core_clk / axil_clk  263.3 / 265.2 ps    263.5 / 265.8 ps
+Port skew, core_clk                  26.1 ps             26.2 ps
 Static drop, VDD / VSS               1.78% / 1.84%       1.78% / 1.84%
 Scan chain 15                        281 flops           282 flops
 ===================================  ==================  ==================
 
-The ECO revision is not signed off. Its setup miss lies on paths inside the
-block, from the frame's source VF through the suppression into the credit
-bank, and 44 pins inside the block exceed the slew limit. Do not take it into
-the chip at 1.06 GHz.
+Both revisions meet the same targets. The ECO revision's worst setup path is
+the base's own, inside the credit bank.

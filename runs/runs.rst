@@ -52,6 +52,9 @@ r16f4  split decodes, OA21 gating           placement   -175.9     -108,067
 r16f5  r16f4 with 300 threshold swaps       placement   -148.7     -95,446
 r17    release: make signoff, both revs     sign-off    +11.0      0          +4.4       0         0       23,109
 r17f   loopback ECO on r17, routed          sign-off    -177.4     -139,948   +4.7       0         0
+r18    release 1.1: make signoff, both      sign-off    +11.0      0          +4.4       0         0       23,109
+r18f1  loopback ECO at the mask load        placement   +11.0      0          +0.4
+r18f   loopback ECO on r18, routed          sign-off    +10.6      0          +4.6       0         0
 =====  ===================================  ==========  =========  =========  =========  ========  ======  ==========
 
 Records, by title: Trial placement at 943 ps (r0 to r2); Clock tree trials
@@ -64,7 +67,7 @@ egress counts (r12 routed, r13, r14 and its sign-off); Credit-bank gap between
 global and detailed routing (r14); ECO stage on r14 (r14e0, r14e2); Credit bank
 read ahead and the repair margin at global routing (r15, r16); Loopback
 suppression ECO on r14 (r14f); Loopback ECO on the signed-off base (r16f1 to
-r16f5, r17, r17f).The DRC count                        placement
+r16f5, r17, r17f); Loopback ECO at the mask load (r18, r18f1, r18f). The DRC count                        placement
 of r6 is the router's markers after its first pass, that of r7 and r8 after
 their tenth and that of r9 after its 43rd; none was the last. r9s is the
 sign-off run (slack from sign-off's timing, slow and fast corner; DRC count
@@ -93,5 +96,12 @@ or changes. r17 is release 1.0's ``make signoff`` from a clean checkout of
 ec47e3c: its base layout has r16's database checksums at every stage, and the
 row gives its sign-off figures. r17f is the ECO revision that the same run
 built on r17's layout, with sign-off's figures and the DRC count of the ECO
-router's last pass. For r7 to r9 the slack is the flow's after its
+router's last pass. r18 is release 1.1's ``make signoff`` from a clean checkout: ``make final`` at
+e3637fd built the base layout with r16's checksums at every stage, and the
+make signoff at 260526c found it up to date. r18f1 is the ECO stage on r18's
+routed base, stopped before detailed routing, on the flow's extraction with the
+scaled placement estimate on the nets that it makes or changes (hold from the
+flow's extraction at the fast corner, where sign-off reads +4.4 ps on the
+base). r18f is the ECO revision that r18 built, with sign-off's figures and the
+DRC count of the ECO router's last pass. For r7 to r9 the slack is the flow's after its
 repair at the tree stage, since their global routing ran no repair.

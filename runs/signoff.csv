@@ -23,15 +23,15 @@ ulysses_mcr_eco,bench_r2_read_beats_per_cycle,1
 ulysses_mcr_eco,bench_r4_decisions_per_cycle,1
 ulysses_mcr_eco,bench_read_beats_per_cycle,1
 ulysses_mcr_eco,bench_write_gbps,334.3
-ulysses_mcr_eco,cell_area_um2,9583.35
+ulysses_mcr_eco,cell_area_um2,9590.62
 ulysses_mcr_eco,core_area_um2,40646.7
 ulysses_mcr_eco,die_area_um2,43147.5
 ulysses_mcr_eco,excepted_endpoints,0
 ulysses_mcr_eco,exceptions,2
-ulysses_mcr_eco,hold_slack_ns,0.004739
+ulysses_mcr_eco,hold_slack_ns,0.004564
 ulysses_mcr_eco,period_ns,0.943
-ulysses_mcr_eco,power_mw,99.8136
-ulysses_mcr_eco,setup_slack_ns,-0.177409
-ulysses_mcr_eco,synth_cells,57576
+ulysses_mcr_eco,power_mw,99.7996
+ulysses_mcr_eco,setup_slack_ns,0.010603
+ulysses_mcr_eco,synth_cells,56559
 ulysses_mcr_eco,timed_endpoints,56040
-ulysses_mcr_eco,wire_length_um,692124
+ulysses_mcr_eco,wire_length_um,689685
