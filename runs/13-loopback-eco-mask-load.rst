@@ -56,7 +56,7 @@ pick's hit and the drop counter leave 59.3 and 50.5 ps, less than one gate and
 the compare. Its count is also over the limit: 96 flag gates spread over the
 whole bank, so that each of the 14 decode lines spans 117 x 63 um and needs a
 repeater, the source's select and carriage (about 20), the compare (about 10)
-and the register file (13). Clearing the flag's D input a cycle ahead needs the
+and the register file (12). Clearing the flag's D input a cycle ahead needs the
 next frame's source, which depends on la_pop, and two gates for each VF (the
 keep and take legs). The qualifiers themselves have 55.5 to 79.9 ps, which the
 three earlier forms showed is not enough.

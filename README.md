@@ -2,7 +2,7 @@
 
 Ulysses-MCR is the receive multicast and broadcast replication engine of one 200 Gb/s port of a 2x200GbE SmartNIC. It stores each frame from the L2 filter once in one of 16 staging slots, reads the frame's group bitmap, and makes one copy decision per cycle: each VF of the group with queue and ring credit gets a copy on the 512-bit egress stream, and each VF without credit gets a counted drop. It is one flat block in ASAP7 at 1.06 GHz (943 ps), with 12 SRAM macros, built twice on the chip. The ECO revision adds one register bit, LOOPBACK_SUPPRESS (CONTROL bit 0), which stops a loopback frame's copy to its own source VF.
 
-![Routed layout of the base revision (r16, the same layout as r17), standard cells coloured by unit, macros in grey, clock tree in black](runs/routed.png)
+![Routed layout of the base revision (r16, the same layout as r17 and r18), standard cells coloured by unit, macros in grey, clock tree in black](runs/routed.png)
 
 ## Release 1.1
 
@@ -13,7 +13,7 @@ Release 1.1 is commit 260526c. Run r18 built both revisions from a clean checkou
 | Base (r18) | SIGNOFF PASS, 28 checks passed | PASS | yes |
 | ECO (r18f) | SIGNOFF PASS, 29 checks passed | PASS | yes |
 
-Both revisions are signed off, and no item stands in `signoff/pending` (the file is gone). r18's base layout is the same database as r16's and r17's at every stage (equal checksums from synthesis to the filled layout), with the same sign-off figures. The ECO revision is the fourth form of the loopback change: the pick loop clears the source VF's bit as it loads the frame, so the change sits on the mask registers' load, which has 273.7 ps of slack, and leaves the decision's qualifiers alone (runs record Loopback ECO at the mask load). The three earlier forms gated the qualifiers and missed setup, by 177.4 ps at best (r17f, release 1.0). The fourth form changes two outcomes that the earlier interface text gave: the suppressed source VF takes no decision cycle, and the bit is read once per frame, as the frame enters the loop (section Open).
+Both revisions are signed off, and no item is pending (`signoff/pending` was removed). r18's base layout is the same database as r16's and r17's at every stage (equal checksums from synthesis to the filled layout), with the same sign-off figures. The ECO revision is the fourth form of the loopback change: the pick loop clears the source VF's bit as it loads the frame, so the change sits on the mask registers' load, which has 273.7 ps of slack, and leaves the decision's qualifiers alone (runs record Loopback ECO at the mask load). The three earlier forms gated the qualifiers and missed setup, by 177.4 ps at best (r17f, release 1.0). The fourth form changes two outcomes that the earlier interface text gave: the suppressed source VF takes no decision cycle, which departs from the requirements' description of the change, and the bit is read once per frame, as the frame enters the loop (section Open).
 
 The same clone then built both revisions' hand-off views with `make views` and `make views-check` for each revision (the two halves of `make views-all`), and both read back at SS, TT and FF.
 
