@@ -59,7 +59,7 @@ Open:
 - The ECO revision departs from the requirements' description of the change, which has the suppressed copy take its decision cycle like a drop. In the fourth form the source VF's bit is cleared as the frame enters the pick loop, so the source VF takes no decision cycle, each member above it is decided one cycle earlier, and a frame whose last member is its source ends one cycle earlier (design review, rows L1 and L2). The bit is also read once per frame, at its load, so a CONTROL write or a register reset while a frame is in the loop takes effect from the next frame (rows L3 to L5). The interface, the specification, the reference model and the bench's patches state and check the new outcomes. The three forms that kept the decision cycle gated the qualifiers and missed setup on the released base, by 581.7 ps (r14f) and 177.4 ps (r17f), and the cut points measured on r18 leave no other place within 150 gates (runs record Loopback ECO at the mask load). Keeping the decision cycle needs a base revision with slack on the qualifiers for the compare, as the specification's ECO provision asked.
 - Not tested in the ECO revision: a CONTROL write while a frame stalls in the loop on a full copy queue, and a register reset while a frame is in the loop (design review, rows L4 and L5).
 - The resets run checks that DROP_HI reads 0 after a register reset, but no counter there passes 2^32, so a reset that kept the snapshot would pass too. The limits run preloads a counter near 2^32 for the DROP_LO check at or above NUM_VF, and the same preload would serve the resets run.
-- CI takes 35 to 37 minutes on this machine, against its aim of 20 (section CI run time). Global placement in the flow through placement is 41% of it.
+- CI takes 35 to 37 minutes on this machine, against its aim of 20 (section CI run time). Global placement in the flow through placement is 41% of it. The CI run on commit 8d9ed61 passed in 46m26s with nothing else running, because synthesis and global placement took about 1.5 times their CPU time of the timing runs (global placement 21m23s), so the machine's speed varies by that much between runs.
 - The wire estimates are scaled to the extraction (`flow/scripts/wire_rc.tcl`) by factors measured on r10e2 and fitted on r10's global routes. They leave out coupling on long nets in dense logic, which is why the repair after global routing aims 55 ps past zero; r16's worst slack still fell by 44.3 ps from global routing to sign-off.
 - The reworked tree puts SLVT buffers in the trunk, the H-tree and the taps, where the plan names LVT, because LVT alone stalled at 355 to 360 ps.
 - The relinked chains are longer than the stock ones; a nearest-first order within each leaf was tried on the tree and not carried into a routed run (runs record Planned clock tree).
