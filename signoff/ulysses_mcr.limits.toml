@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size: twice the 48,000-cell estimate, a ceiling on synthesis settings
-cells = 96000
+# planned size: the requirements' estimate of about 48,000 cells; sign-off allows 1.5 times it
+cells = 48000
 
 [limits]
 ir_drop_pct = 3.0

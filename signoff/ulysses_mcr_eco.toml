@@ -18,9 +18,12 @@ odb = "$flow/eco_functional/6_final.odb"
 gds = "$flow/eco_functional/6_final.gds"
 
 # The ECO against the base layout that it was made on
+# Macros, clock tree and power grid stay as they are. The stage moves no existing cell, so placement holds the
+# macros with every other cell, and the grid's supply layers hold its straps, rails and vias.
 [frozen]
 start = "$flow/base/6_final.odb"
-keep = ["clock_tree", "pins", "pin_order", "outline"]
+keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M5", "M8", "M9"]
 except = ["u_regs.loopback_suppress$_SDFFE_PP0P_"]
 reason = "the CONTROL flop (LOOPBACK_SUPPRESS) is the ECO's one new register, a sink added to an axil_clk leaf"
 
@@ -29,11 +32,8 @@ figure = "cells_added"
 max = 151
 
 [[goal]]
-figure = "cells_moved"
-max = 300
-
-[[goal]]
-figure = "cells_resized"
+figure = "cells_moved_or_resized"
+value = "cells_moved + cells_resized"
 max = 300
 
 # Functional mode first, as the main mode
