@@ -80,35 +80,49 @@
  
    output logic              consume_credit,
    output logic              push_copy,
-@@ -66,6 +67,7 @@
+@@ -66,6 +67,10 @@
    logic              hit;
    logic              decide_ready;
    logic              decide;
-+  logic [NUM_VF-1:0] source_bit;
++  logic              consume_decided;
++  logic              push_decided;
++  logic              drop_decided;
++  logic              suppress;
  
    // Pad the mask to whole groups
    assign mask_wide = WIDTH'(mask);
-@@ -196,10 +198,19 @@
-     end
-   end
+@@ -160,21 +165,28 @@
+   mcr_decision_gate u_consume_gate (
+     .decide   (decide_ready),
+     .outcome  (mask_any),
+-    .qualifier(consume_credit)
++    .qualifier(consume_decided)
+   );
  
-+  // Drop the source VF from a loopback frame
-+  // The bit is cleared as the frame is loaded, because the qualifiers have no time left in the decision cycle for
-+  // the test, while the inputs of the load are registers.
-+  always_comb begin
-+    for (int v = 0; v < NUM_VF; v++) begin
-+      source_bit[v] = loopback_suppress & la_lb & (la_src == 7'(v));
-+    end
-+  end
+   mcr_decision_gate u_push_gate (
+     .decide   (decide),
+     .outcome  (hit),
+-    .qualifier(push_copy)
++    .qualifier(push_decided)
+   );
+ 
+   mcr_decision_gate u_drop_gate (
+     .decide   (decide),
+     .outcome  (~hit),
+-    .qualifier(count_drop)
++    .qualifier(drop_decided)
+   );
+ 
++  // Suppress the copy of a loopback frame to its own source VF
++  // The decision still takes its cycle and clears its mask bit, so the frame ends as after a drop.
++  assign suppress = loopback_suppress & frame_lb & (pick_vf == frame_src);
++  assign consume_credit = consume_decided & ~suppress;
++  assign push_copy = push_decided & ~suppress;
++  assign count_drop = drop_decided & ~suppress;
 +
-   // Clear the picked bit unless the loop stalls
-   always_ff @(posedge clk) begin
-     if (la_pop) begin
--      mask <= la_bitmap;
-+      mask <= la_bitmap & ~source_bit;
-     end else begin
-       mask <= mask & (below_any[NUM_VF-1:0] | {NUM_VF{cq_full}});
-     end
+   // Finish the frame and take the next
+   assign frame_done = frame_valid & ~cq_full & ~mask_multi;
+   assign frame_done_slot = frame_slot;
 --- a/rtl/ulysses_mcr.sv
 +++ b/rtl/ulysses_mcr.sv
 @@ -124,6 +124,7 @@

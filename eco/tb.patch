@@ -1,6 +1,6 @@
 --- a/tb/ulysses_mcr_tb.sv
 +++ b/tb/ulysses_mcr_tb.sv
-@@ -403,6 +403,7 @@
+@@ -404,6 +404,7 @@
    logic   e2e_on = 1'b0;
    frame_t sent [int];
    longint decided [NUM_VF];
@@ -8,11 +8,11 @@
    longint copies [NUM_VF];
    longint returned_queue [NUM_VF];
    longint returned_ring [NUM_VF];
-@@ -413,10 +414,14 @@
+@@ -415,10 +416,14 @@
    longint copies_checked = 0;
    longint frames_accepted = 0;
  
-+  // CONTROL bit 0 as the bench last wrote it, in force for every frame loaded while no write is in flight
++  // CONTROL bit 0 as the bench last wrote it, in force for every decision while no write is in flight
 +  logic   loopback_on = 1'b0;
 +
    function automatic void clear_scoreboard();
@@ -23,12 +23,12 @@
        copies[v] = 0;
        returned_queue[v] = 0;
        returned_ring[v] = 0;
-@@ -458,7 +463,12 @@
+@@ -461,7 +466,12 @@
      bitmap = group_mirror[frame.group];
      for (int v = 0; v < NUM_VF; v++) begin
        if (bitmap[v]) begin
 -        decided[v]++;
-+        // Keep a suppressed source VF out of its balance, since it takes no decision
++        // Keep a suppressed decision out of the VF's balance, since it shows neither a copy nor a drop
 +        if (loopback_on && frame.lb && v == int'(frame.src)) begin
 +          suppressions[v]++;
 +        end else begin
@@ -37,7 +37,7 @@
        end
      end
    endfunction
-@@ -2738,6 +2748,8 @@
+@@ -2774,6 +2784,8 @@
  
      progress("register map edges");
      reg_write(ADDR_CONTROL, 32'h1);
@@ -46,7 +46,7 @@
      reg_expect(ADDR_CONTROL, 32'h0);
      reg_write(ADDR_GT_INDEX, 32'h5A);
      axil_write_raw(ADDR_GT_INDEX, 32'h33, 4'h7, 0, response);
-@@ -3159,6 +3171,317 @@
+@@ -3203,6 +3215,327 @@
      check_counts("after the sweep");
    endtask
  
@@ -66,12 +66,19 @@
 +    response_high = dut_s_axil_bvalid;
 +  end
 +
-+  // Count the stalls of the model's loop on a frame whose source VF was cleared at its load
-+  int cleared_stalls = 0;
++  // Count the stalls of the model's loop with a suppressed source VF next
++  int source_stalls = 0;
 +
 +  always @(negedge core_clk) begin
-+    if (model.loop_valid && model.copy_full && model.loop_source_cleared) begin
-+      cleared_stalls++;
++    logic found;
++    found = 1'b0;
++    if (loopback_on && model.loop_valid && model.copy_full && model.loop_lb) begin
++      for (int v = 0; v < NUM_VF; v++) begin
++        if (model.loop_mask[v] && !found) begin
++          found = 1'b1;
++          source_stalls += int'(v == int'(model.loop_src));
++        end
++      end
 +    end
 +  end
 +
@@ -162,8 +169,9 @@
 +    progress($sformatf("%s: %0d frames, source VF %0d %s", label, count, src, outcome));
 +  endtask
 +
-+  // Write CONTROL around the load of a one-beat loopback frame into the idle loop
-+  // The frame whose first beat is taken at edge e is loaded in cycle e+2, so the mask holds it from edge e+3.
++  // Write CONTROL around the source VF's decision in a one-beat loopback frame
++  // The group has at most three members below the source, so the copy queue cannot fill before the source's
++  // decision, and that decision is in cycle e+3+r for first-beat edge e and rank r in the group.
 +  task automatic loopback_write_sweep(input logic value);
 +    logic [127:0] members;
 +    int           last;
@@ -171,9 +179,10 @@
 +    longint       last_copies;
 +    longint       seen_edge;
 +    longint       started;
-+    longint       load;
++    longint       decision;
 +    longint       lead;
 +    logic         quiet;
++    int           rank;
 +    int           at_edge;
 +    int           before_edge;
 +    at_edge = 0;
@@ -186,7 +195,8 @@
 +      end
 +    end
 +    for (int src = 12; src <= 16; src += 4) begin
-+      for (int shift = -9; shift < 7; shift++) begin
++      rank = $countones(members & ((128'd1 << src) - 128'd1));
++      for (int shift = -11; shift < 5; shift++) begin
 +        set_loopback(!value);
 +        if (credit_left(last) == 0) begin
 +          fail($sformatf("VF %0d has no credit left for the CONTROL write sweep", last));
@@ -210,9 +220,9 @@
 +          @(negedge core_clk);
 +        end
 +
-+        // Find the value in force when the frame is loaded
-+        load = frame_edge + 2;
-+        lead = load - response_cycle;
++        // Find the value in force at the source VF's decision
++        decision = frame_edge + 3 + longint'(rank);
++        lead = decision - response_cycle;
 +        quiet = value ? (lead >= 0) : (lead < 0);
 +
 +        // Check the source VF once the last member's copy is out, since a frame's copies leave in VF order
@@ -224,10 +234,10 @@
 +          end
 +        end
 +        if ((copies[src] == copies_before) != quiet) begin
-+          fail($sformatf("CONTROL write of %0d with its response %0d cycles before the load of a frame from VF %0d: %s",
-+                         value, lead, src, quiet ? "copy not suppressed" : "copy suppressed"));
++          fail($sformatf("CONTROL write of %0d with its response %0d cycles before the decision of VF %0d: %s", value,
++                         lead, src, quiet ? "copy not suppressed" : "copy suppressed"));
 +        end
-+        // Recount the source VF, which the scoreboard took under the old value
++        // Recount the source VF's decision, which the scoreboard took under the old value
 +        loopback_on = value;
 +        if (quiet && value) begin
 +          decided[src]--;
@@ -242,10 +252,10 @@
 +      end
 +    end
 +    if (at_edge == 0 || before_edge == 0) begin
-+      fail($sformatf("CONTROL write sweep met the load %0d times in its response cycle, %0d times one cycle before",
++      fail($sformatf("CONTROL write sweep met the decision %0d times in its response cycle, %0d times one cycle before",
 +                     at_edge, before_edge));
 +    end
-+    progress($sformatf("CONTROL write of %0d around a frame's load: %0d loads in the response cycle, %0d one before",
++    progress($sformatf("CONTROL write of %0d in mid-frame: %0d decisions in the response cycle, %0d one cycle before",
 +                       value, at_edge, before_edge));
 +  endtask
 +
@@ -308,7 +318,7 @@
 +    loopback_case("one member after suppressed frames", 7, 3, 1'b1, 2);
 +    check_counts("loopback cases");
 +
-+    progress("CONTROL written around a frame's load");
++    progress("CONTROL written in mid-frame");
 +    loopback_write_sweep(1'b1);
 +    loopback_write_sweep(1'b0);
 +    check_counts("mid-frame writes");
@@ -331,7 +341,7 @@
 +    set_loopback(1'b1);
 +    replenish = 1'b1;
 +    sink_ready_pct = 60;
-+    cleared_stalls = 0;
++    source_stalls = 0;
 +    quiet_before = total_suppressions();
 +    for (int i = 0; i < 400; i++) begin
 +      int length;
@@ -353,10 +363,10 @@
 +    end
 +    drain(400000);
 +    sink_ready_pct = 100;
-+    progress($sformatf("random traffic: %0d of 400 frames have their source copy suppressed, %0d stalls on one",
-+                       total_suppressions() - quiet_before, cleared_stalls));
-+    if (cleared_stalls == 0) begin
-+      fail("random traffic never stalled the loop on a frame whose source VF was cleared");
++    progress($sformatf("random traffic: %0d of 400 frames have their source copy suppressed, %0d stalls before one",
++                       total_suppressions() - quiet_before, source_stalls));
++    if (source_stalls == 0) begin
++      fail("random traffic never stalled the loop with a suppressed source VF next");
 +    end
 +    check_counts("random traffic");
 +  endtask
@@ -364,7 +374,7 @@
    // Main program
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -3182,6 +3505,7 @@
+@@ -3226,6 +3559,7 @@
        "limits": run_limits();
        "resets": run_resets();
        "reset_sweep": run_reset_sweep();
