@@ -46,7 +46,7 @@
      reg_expect(ADDR_CONTROL, 32'h0);
      reg_write(ADDR_GT_INDEX, 32'h5A);
      axil_write_raw(ADDR_GT_INDEX, 32'h33, 4'h7, 0, response);
-@@ -3203,6 +3215,327 @@
+@@ -3203,6 +3215,481 @@
      check_counts("after the sweep");
    endtask
  
@@ -259,6 +259,157 @@
 +                       value, at_edge, before_edge));
 +  endtask
 +
++  // Source VF decision timing
++  localparam int GROUP_TIMING = 213;
++  localparam int TIMING_CASES = 4;
++  localparam int TRAILER_VF = 80;
++  localparam int TIMING_SOURCES [TIMING_CASES] = '{4, 35, 60, 70};
++  localparam logic [127:0] TIMING_GROUPS [TIMING_CASES] = '{
++    (128'd1 << 4) | (128'd1 << 9),
++    (128'd1 << 30) | (128'd1 << 35) | (128'd1 << 40),
++    (128'd1 << 50) | (128'd1 << 55) | (128'd1 << 60),
++    128'd1 << 70
++  };
++
++  string timing_labels [TIMING_CASES] = '{"source first", "source in the middle", "source last",
++                                          "source the only member"};
++
++  // Note port edges by serial and VF
++  // Frames and copies are one beat long and the sink is always ready here, so a copy's edge is the one before its
++  // take, at which its beat is loaded onto m_axis_.
++  logic   edge_watch = 1'b0;
++  longint frame_edges [int];
++  longint copy_edges [longint];
++
++  always @(posedge core_clk) begin
++    if (edge_watch && s_axis_tvalid && dut_s_axis_tready) begin
++      frame_edges[int'(s_axis_tdata[31:0])] = cycle + 1;
++    end
++    if (edge_watch && dut_m_axis_tvalid && m_axis_tready) begin
++      copy_edges[128 * longint'(dut_m_axis_tdata[31:0]) + longint'(dut_m_axis_tdest)] = cycle;
++    end
++  end
++
++  function automatic void expect_copy_edge(input string label, input logic [31:0] serial, input int vf,
++                                           input longint first_edge, input int offset, inout string seen);
++    longint key;
++    key = 128 * longint'(serial) + longint'(vf);
++    if (!copy_edges.exists(key)) begin
++      fail($sformatf("%s: no copy of frame %0d to VF %0d", label, serial, vf));
++    end else if (copy_edges[key] != first_edge + longint'(offset)) begin
++      fail($sformatf("%s: copy to VF %0d shown at edge e+%0d, expected e+%0d", label, vf, copy_edges[key] - first_edge,
++                     offset));
++    end
++    seen = {seen, $sformatf(", VF %0d at e+%0d", vf, offset)};
++  endfunction
++
++  // Send one case's loopback frame and a trailer
++  // The member of rank r is decided in cycle e+3+r for first-beat edge e, and its copy shows at edge e+12+r
++  // whatever became of the members below it. The trailer, taken at edge e+1, waits in the lookahead for the frame's
++  // last decision, which shows the source VF's cycle when it is last or alone.
++  task automatic timing_case(input int index, input logic suppress);
++    frame_t       frame;
++    frame_t       trailer;
++    logic [127:0] members;
++    int           src;
++    int           rank;
++    longint       first_edge;
++    longint       drops_before;
++    longint       drops_after;
++    int           queue_before;
++    int           ring_before;
++    int           queue_after;
++    int           ring_after;
++    string        label;
++    string        seen;
++    members = TIMING_GROUPS[index];
++    src = TIMING_SOURCES[index];
++    label = {timing_labels[index], ", dropped"};
++    if (suppress) begin
++      label = {timing_labels[index], ", suppressed"};
++    end
++    read_drops(src, drops_before);
++    read_credits(src, queue_before, ring_before);
++
++    // Send both frames back to back
++    frame = make_frame(30, GROUP_TIMING + index, src, 1'b1, 1'b0, 0);
++    trailer = make_frame(30, TRAILER_VF, 0, 1'b0, 1'b0, 0);
++    tx_queue.push_back(frame);
++    tx_queue.push_back(trailer);
++    drain(4000);
++    if (!frame_edges.exists(int'(frame.serial)) || !frame_edges.exists(int'(trailer.serial))) begin
++      fail($sformatf("%s: frames %0d and %0d not seen at s_axis_", label, frame.serial, trailer.serial));
++    end
++    first_edge = frame_edges[int'(frame.serial)];
++    if (frame_edges[int'(trailer.serial)] != first_edge + 1) begin
++      fail($sformatf("%s: trailer taken at edge e+%0d, not e+1", label,
++                     frame_edges[int'(trailer.serial)] - first_edge));
++    end
++
++    // Check each copy's edge by rank
++    seen = "";
++    rank = 0;
++    for (int v = 0; v < NUM_VF; v++) begin
++      if (members[v]) begin
++        if (v != src) begin
++          expect_copy_edge(label, frame.serial, v, first_edge, 12 + rank, seen);
++        end
++        rank++;
++      end
++    end
++    expect_copy_edge(label, trailer.serial, TRAILER_VF, first_edge, 12 + rank, seen);
++
++    // Check the source VF's copies, drops and credits
++    if (copy_edges.exists(128 * longint'(frame.serial) + longint'(src))) begin
++      fail($sformatf("%s: source VF %0d got a copy", label, src));
++    end
++    read_drops(src, drops_after);
++    read_credits(src, queue_after, ring_after);
++    if (drops_after - drops_before != (suppress ? 0 : 1) || queue_after != queue_before
++        || ring_after != ring_before) begin
++      fail($sformatf("%s: source VF %0d went from %0d drops and %0d/%0d credits to %0d drops and %0d/%0d", label, src,
++                     drops_before, queue_before, ring_before, drops_after, queue_after, ring_after));
++    end
++    progress($sformatf("%s: source VF %0d%s", label, src, seen));
++  endtask
++
++  task automatic loopback_timing();
++    // Set up the groups, pass mode and credit for all but the sources
++    for (int k = 0; k < TIMING_CASES; k++) begin
++      write_group(GROUP_TIMING + k, TIMING_GROUPS[k]);
++      for (int v = 0; v < NUM_VF; v++) begin
++        if (TIMING_GROUPS[k][v]) begin
++          write_vf_config(v, 2'd0, 16'd0);
++          if (v != TIMING_SOURCES[k]) begin
++            give_credit(v, 2, 2);
++          end
++        end
++      end
++    end
++    write_vf_config(TRAILER_VF, 2'd0, 16'd0);
++    give_credit(TRAILER_VF, 2 * TIMING_CASES, 2 * TIMING_CASES);
++    drain(2000);
++    edge_watch = 1'b1;
++
++    // Drop each source VF with CONTROL clear
++    for (int k = 0; k < TIMING_CASES; k++) begin
++      timing_case(k, 1'b0);
++    end
++
++    // Suppress it with credit and CONTROL set
++    for (int k = 0; k < TIMING_CASES; k++) begin
++      give_credit(TIMING_SOURCES[k], 1, 1);
++    end
++    drain(2000);
++    set_loopback(1'b1);
++    for (int k = 0; k < TIMING_CASES; k++) begin
++      timing_case(k, 1'b1);
++    end
++
++    edge_watch = 1'b0;
++    set_loopback(1'b0);
++  endtask
++
 +  task automatic run_loopback();
 +    logic [127:0] bitmap;
 +    logic [1:0]   response;
@@ -280,6 +431,9 @@
 +    reg_expect(ADDR_CONTROL, 32'h1);
 +    set_loopback(1'b0);
 +    reg_expect(ADDR_CONTROL, 32'h0);
++
++    progress("decision cycle of the source VF, dropped and then suppressed");
++    loopback_timing();
 +
 +    bitmap = '0;
 +    bitmap[2] = 1'b1;
@@ -374,7 +528,7 @@
    // Main program
    initial begin
      void'($value$plusargs("test=%s", test_name));
-@@ -3226,6 +3559,7 @@
+@@ -3226,6 +3713,7 @@
        "limits": run_limits();
        "resets": run_resets();
        "reset_sweep": run_reset_sweep();
