@@ -11,9 +11,12 @@ Ports
 
 Every input is registered next to its pin, except ``m_axis_tready``, which
 decides in its own cycle whether the egress output register takes the next
-beat. Every output comes from a register, and every output is known from the
-second edge of its reset on: the ready and valid outputs are low, ``tkeep`` and
-``tlast`` of the egress are zero and the response codes are OKAY.
+beat. Every output comes from a register. The ready outputs are low from the
+edge after the port register samples the reset low. From the edge at which the
+reset acts (the second edge after it is sampled low), the valid outputs are
+low, ``tkeep`` and ``tlast`` are zero and the response codes are OKAY.
+``m_axis_tdata``, ``tdest``, ``tid`` and ``tuser`` are defined only while
+``m_axis_tvalid`` is high.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -113,7 +116,8 @@ Register map
 Addresses are byte addresses. A read of a write-only or unused bit returns 0.
 An address not in the table answers SLVERR, and a read of it returns 0. A write
 to a read-only register is ignored and answers OKAY. An index at or above
-NUM_VF reads 0, ignores writes and answers OKAY, without a core access.
+NUM_VF reads 0 (DROP_HI excepted), ignores writes and answers OKAY, without a
+core access.
 
 ==================  ===========  ====  ==================================================
 Address             Name         Kind  Fields
@@ -139,10 +143,10 @@ Address             Name         Kind  Fields
                                        whatever its VF
 ==================  ===========  ====  ==================================================
 
-GT_COMMAND, VF_CONFIG, CREDIT and DROP_LO need the core. The others are held on
-axil_clk. GT_DATA0-3 keep what the last write or table read put there. The bits
-of a bitmap at or above NUM_VF are stored and read back as written and never
-take a decision.
+Writes of GT_COMMAND, reads and writes of VF_CONFIG, and reads of CREDIT and
+DROP_LO need the core. The other registers are held on axil_clk. GT_DATA0-3
+keep what the last write or table read put there. The bits of a bitmap at or
+above NUM_VF are stored and read back as written and never take a decision.
 
 Register timing
 ~~~~~~~~~~~~~~~
@@ -155,14 +159,16 @@ that completes the response of the transaction that took it. A write is ready
 at the edge at which both its address and its data are taken. Transactions are
 carried out in the order in which they became ready, a write first when both
 become ready at one edge, and one that becomes ready while another is in
-progress waits for that one's response.
+progress waits for that one's response and counts as ready at the edge at
+which that response is taken.
 
 A write whose ``wstrb`` is not all ones answers SLVERR and changes nothing,
 whatever its address. GT_COMMAND takes exactly the values 1 and 2. A read that
 answers SLVERR returns 0. A DROP_LO read that answers SLVERR leaves the
 snapshot unchanged, and a DROP_LO read of an index at or above NUM_VF sets it to
-0. A table read that answers SLVERR leaves GT_DATA0-3 unchanged. STATUS is
-sampled at the edge that carries out the read.
+0. A table read that answers SLVERR leaves GT_DATA0-3 unchanged. STATUS shows
+``init_done`` and the core's fan-out reset register as they are in the core
+cycle before the edge that carries out the read.
 
 At the axil_clk edge after a transaction is ready:
 
@@ -239,6 +245,9 @@ Empty bitmap, or bits only at or above NUM_VF    One decision cycle with no deci
                                                  slot is freed once written.
 Group index with no bitmap written since power   The bitmap is whatever the macro holds;
 up                                               software must write every group it uses.
+VF configuration not written since power up      Whatever the macro holds; software must
+                                                 write the configuration of every VF that
+                                                 it uses.
 LOOPBACK_SUPPRESS write in the base revision     Ignored; the bit reads 0.
 Two register transactions at one edge            The write goes first (section Register
                                                  timing).

@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -121,8 +121,8 @@
+@@ -125,8 +125,8 @@
  0x000               ID           RO    [31:0] 0x4D435201
  0x004               CONFIG       RO    [7:0] NUM_VF, [15:8] slots (16), [23:16] beats
                                         per slot (32)
@@ -11,7 +11,7 @@
  0x00C               STATUS       RO    [0] INIT_DONE: core out of reset and initialized
  0x010               GT_INDEX     RW    [7:0] group for GT_COMMAND
  0x014               GT_COMMAND   WO    1: write GT_DATA0-3 to group GT_INDEX;
-@@ -181,6 +181,70 @@
+@@ -187,6 +187,70 @@
  ``bvalid`` and ``rvalid`` stay high with their data until ``bready`` or
  ``rready`` is high at an axil_clk edge.
  
@@ -82,10 +82,10 @@
  Meeting requests
  ----------------
  
-@@ -239,7 +303,10 @@
-                                                  slot is freed once written.
- Group index with no bitmap written since power   The bitmap is whatever the macro holds;
- up                                               software must write every group it uses.
+@@ -248,7 +312,10 @@
+ VF configuration not written since power up      Whatever the macro holds; software must
+                                                  write the configuration of every VF that
+                                                  it uses.
 -LOOPBACK_SUPPRESS write in the base revision     Ignored; the bit reads 0.
 +LOOPBACK_SUPPRESS write and the load of a        A frame loaded in the first core cycle of
 +loopback frame into the pick loop                ``bvalid`` or later uses the new value,
