@@ -145,10 +145,11 @@ request and answers SLVERR. If the core reset becomes active while a request is
 pending, the register side answers SLVERR.
 
 The core sees a request in a cycle in which the request toggle differs from the
-acknowledge toggle. It carries out the access (section Register accesses in
-the core) and loads the acknowledge toggle and the result in the same edge. The
-register side ends the transaction on the first axil_clk edge at which the two
-toggles are equal again.
+acknowledge toggle and neither fan-out reset register is set. It carries out
+the access (section Register accesses in the core) and loads the acknowledge
+toggle and the result in the same edge. The register side ends the
+transaction on the first axil_clk edge at which the two toggles are equal
+again.
 
 Ingress
 -------
@@ -169,12 +170,12 @@ A beat in the input register moves into the write buffer at the next edge. A
 first beat also presents an expansion entry to the expansion unit in that
 cycle.
 
-``s_axis_tready`` is a register. At each edge it is loaded with 1 when all of
-these hold for the values loaded at the same edge: the core is out of reset and
-``init_done`` is set; the write buffer and the input register together hold
-at most three beats; and either the ingress is inside a frame or the slot
-controller holds a reserved slot. The beat accepted at the next edge then
-always finds room in the four entries.
+``s_axis_tready`` is a register. At each edge it is loaded with 1 when
+``init_done`` is already set, the port register does not hold the core reset,
+and these hold for the values loaded at the same edge: the write buffer and the
+input register together hold at most three beats, and either the ingress is
+inside a frame or the slot controller holds a reserved slot. The beat accepted
+at the next edge then always finds room in the four entries.
 
 The frame length is counted at the ``tlast`` beat: 64 bytes for every earlier
 beat, plus the position of the highest set ``tkeep`` bit plus one on the last
@@ -204,9 +205,10 @@ done:
   in a cycle in which it is not being read (both in the same cycle when neither
   is). It is done when both are written.
 * The last beat of a frame (and the discarded ``tlast`` beat of an oversize
-  frame) is written, and done, only in a cycle in which the record register is
-  empty; for a one-beat frame this holds for each of its two writes. Its slot
-  record moves into the record register at the edge at which it is done.
+  frame, which writes nothing) is written, and done, only in a cycle in which
+  the record register is empty; for a one-beat frame this holds for each of its
+  two writes. Its slot record moves into the record register at the edge at
+  which it is done.
 
 The record register is written to the 32x46 record macro in any cycle in which
 the egress does not read that macro. The macro latches the write at the next
@@ -409,7 +411,8 @@ takes one).
   (b[0] xor bank_bit[s]), or for a one-beat frame row s*16 and the bank that
   the previous staging read did not use (bank 0 for the first read after
   reset). When the request is the copy's last beat, the next copy is taken from
-  S2 at the same edge, so copies follow without a gap.
+  S2 at the same edge, so copies follow without a gap. An empty sequencer
+  takes the head of S2 at the next edge.
 * **Staging read.** A request loaded at edge *k* is latched by the macros at
   edge *k+1*, the lane read registers hold the beat at edge *k+2*, and the beat
   enters the raw FIFO at edge *k+3*. The raw reservation count rises at each
@@ -547,8 +550,9 @@ Throughput. At 1.06 GHz one beat per cycle is 543 Gb/s. The port's 200 Gb/s is
 0.37 beats per cycle. For 64-byte frames with 20 bytes of preamble and gap, the
 port delivers 0.28 frames per cycle. The write buffer drains at one beat per
 cycle, less one cycle for each repeated read bank, so the write side has more
-than twice the port's rate. The egress sends one beat per cycle, so the
-sustainable copy load is 2.7 times the port's rate.
+than twice the port's rate. The egress sends one beat per cycle, so it carries
+2.7 copies of every frame for long frames, and from 1.8 (65 bytes) to 3.6
+(64 bytes) for short ones.
 
 Timing. At the slow corner (SS, 0.63 V, 100 C) an SDFHx1 takes about 80 ps from
 clock to QN and needs about 24 ps of setup. A register-to-register path has

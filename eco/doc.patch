@@ -96,7 +96,7 @@
  ===============================================  ===========================================
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -265,7 +265,11 @@
+@@ -267,7 +267,11 @@
  ---------
  
  The loop holds the current frame: a valid flag, the mask (NUM_VF bits), slot,
@@ -109,7 +109,7 @@
  
  In cycle *n*:
  
-@@ -579,15 +583,86 @@
+@@ -583,15 +587,86 @@
  and stacked vias. M6 carries no straps, so that the crossing over the staging
  row keeps its tracks.
  
