@@ -262,11 +262,14 @@ axil_rst_n   4 axil_clk cycles          clears the AXI4-Lite slave and the
 ===========  =========================  ======================================
 
 The two resets are independent, and you can assert and release them in any
-order. After core_rst_n is released, the core clears one drop counter row a
-cycle, and ``s_axis_tready`` and ``cr_ready`` first rise in the cycle after
-STATUS.INIT_DONE is set. A register access that needs the core answers SLVERR
-while the core is in reset or initializing, so software should poll
-STATUS.INIT_DONE before it writes the group table or the VF configuration.
+order. core_rst_n is the reset of the ``s_axis_``, ``m_axis_`` and credit
+interfaces, so reset their far ends with it: a copy that it cuts ends without
+``tlast``, and every credit is zero after it. After core_rst_n is released, the
+core clears one drop counter row a cycle, and ``s_axis_tready`` and
+``cr_ready`` first rise in the cycle after STATUS.INIT_DONE is set. A register
+access that needs the core answers SLVERR while the core is in reset or
+initializing, so software should poll STATUS.INIT_DONE before it writes the
+group table or the VF configuration.
 
 Scan
 ----
