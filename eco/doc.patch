@@ -11,7 +11,7 @@
  0x00C               STATUS       RO    [0] INIT_DONE: core out of reset and initialized
  0x010               GT_INDEX     RW    [7:0] group for GT_COMMAND
  0x014               GT_COMMAND   WO    1: write GT_DATA0-3 to group GT_INDEX;
-@@ -187,6 +187,70 @@
+@@ -187,6 +187,64 @@
  ``bvalid`` and ``rvalid`` stay high with their data until ``bready`` or
  ``rready`` is high at an axil_clk edge.
  
@@ -20,96 +20,129 @@
 +
 +While LOOPBACK_SUPPRESS is set, a frame whose loopback flag (``s_axis_tuser``
 +on its first beat) is set sends no copy to its own source VF (``s_axis_tid``).
-+The pick loop clears the source VF's bit from the frame's bitmap as it loads
-+the frame, so that VF takes no decision: it gets no copy, consumes no credit
-+and counts no drop. Every other member of the group takes its copy or drop as
-+usual and in the same order, and its copy carries the source VF and the
-+loopback flag on ``m_axis_tid`` and ``m_axis_tuser``. Because the source VF
-+takes no decision cycle, each member above it is decided one core cycle
-+earlier than with the bit clear.
++The pick loop still gives that VF its decision cycle, as for a drop, but the
++decision consumes no credit, pushes no copy and counts no drop. Every other
++member of the group takes its copy or drop as usual and is decided in the same
++cycle as with the bit clear, unless a copy to the source VF would have filled
++the copy queue and stalled the loop. Those copies carry the source VF and the
++loopback flag on ``m_axis_tid`` and ``m_axis_tuser``.
 +
 +The bit is a flop on axil_clk, cleared by the register reset and kept through a
-+core reset. A write loads it at the axil_clk edge at which ``bvalid`` rises.
-+The loop samples it once for each frame, in the core cycle in which it loads
-+the frame. A frame loaded in the core cycle that starts at that edge, which is
-+the first cycle in which ``bvalid`` is high, or later uses the new value. A
-+frame loaded one core cycle earlier uses the old value, and it keeps that
-+value for every one of its members, even those decided after the write.
-+
-+The bit is sampled as the frame enters the loop, and not at each decision,
-+because three earlier forms of the change that gated the decision missed setup
-+on the released layout (runs record Loopback ECO on the signed-off base). At
-+the load the loop's inputs are registers, so the clear has most of a cycle.
++core reset. The pick loop reads the flop itself at each decision, over a timed
++path (the specification's section Loopback suppression). A write loads it at
++the axil_clk edge at which ``bvalid`` rises. The decision of the core cycle
++that starts at that edge, which is the first cycle in which ``bvalid`` is high,
++and every later decision use the new value. A decision one core cycle earlier
++uses the old value.
 +
 +=============================================  ===========================================
 +Case (LOOPBACK_SUPPRESS set unless stated)     Outcome
 +=============================================  ===========================================
 +LOOPBACK_SUPPRESS clear                        Every member takes a copy or a drop, as
 +                                               without the bit.
-+Loopback flag clear                            Nothing is cleared.
-+Source VF not in the group                     Nothing is cleared.
-+Source VF at or above NUM_VF (96 to 127)       Nothing is cleared.
-+Source VF the only member                      The frame enters the loop with an empty
-+                                               mask and takes one decision cycle with no
-+                                               decision. Its expansion is done in that
++Loopback flag clear                            Nothing is suppressed.
++Source VF not in the group                     Nothing is suppressed.
++Source VF at or above NUM_VF (96 to 127)       Nothing is suppressed, because the loop
++                                               decides only VFs below NUM_VF.
++Source VF the only member                      One decision cycle with no copy, credit or
++                                               drop. The frame's expansion is done in that
 +                                               cycle and the slot is freed once written,
 +                                               as for an empty bitmap.
-+Source VF the last member                      The frame's expansion is done in the cycle
-+                                               of the last other member's decision.
-+Source VF the first member                     The first copy pushed is marked first and
++Source VF the last member                      The suppressed decision is the frame's last
++                                               decision and its expansion is done in that
++                                               cycle. The slot is freed once written and
++                                               once the other copies are read.
++Source VF the first member                     The next copy pushed is marked first and
 +                                               loads the slot record in the egress.
-+Source VF without credit                       Not decided, so no drop is counted and its
-+                                               credits do not change.
-+Copy queue full                                The loop stalls as for any frame. The
-+                                               clear was settled when the frame was
-+                                               loaded, also for a frame loaded while the
-+                                               queue is full, which an idle loop does.
-+Bit written in mid-frame                       The frame in the loop keeps the value it
-+                                               was loaded with. The next frame loaded
-+                                               from the first core cycle of ``bvalid``
-+                                               on uses the new value.
-+Frame loaded in the core cycle in which        The frame uses the new value. A frame
-+``bvalid`` rises                               loaded one core cycle earlier uses the old
-+                                               one.
++Source VF without credit                       Suppressed, not a drop. Its drop counter
++                                               and its credits do not change.
++Copy queue full when the source VF is next     The loop stalls as for any decision, and
++                                               the suppression uses the bit in the cycle
++                                               that makes the decision.
++Bit written in mid-frame                       Decisions before the core cycle in which
++                                               ``bvalid`` rises use the old value, the
++                                               others the new one. Only the source VF's
++                                               decision depends on it.
++Write and the source VF's decision in the      The decision uses the new value. A decision
++cycle in which ``bvalid`` rises                one core cycle earlier uses the old one.
 +Core reset alone                               The bit keeps its value.
 +Register reset                                 The bit is 0 from the axil_clk edge at
 +                                               which the register reset acts (two edges
 +                                               after ``axil_rst_n`` is sampled low). A
-+                                               frame already in the loop keeps the
-+                                               value that it was loaded with.
++                                               decision in the core cycle that starts at
++                                               that edge, or later, uses 0.
 +=============================================  ===========================================
 +
  Meeting requests
  ----------------
  
-@@ -248,7 +312,10 @@
+@@ -248,7 +306,9 @@
  VF configuration not written since power up      Whatever the macro holds; software must
                                                   write the configuration of every VF that
                                                   it uses.
 -LOOPBACK_SUPPRESS write in the base revision     Ignored; the bit reads 0.
-+LOOPBACK_SUPPRESS write and the load of a        A frame loaded in the first core cycle of
-+loopback frame into the pick loop                ``bvalid`` or later uses the new value,
-+                                                 an earlier one the old value (section
++LOOPBACK_SUPPRESS write and a decision for the   The decision in the first core cycle of
++frame's source VF                                ``bvalid`` uses the new value (section
 +                                                 Loopback suppression).
  Two register transactions at one edge            The write goes first (section Register
                                                   timing).
  ===============================================  ===========================================
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -267,7 +267,11 @@
- ---------
+@@ -23,7 +23,8 @@
  
- The loop holds the current frame: a valid flag, the mask (NUM_VF bits), slot,
--source VF, loopback, and a flag that no copy has been pushed for it yet.
-+source VF, loopback, and a flag that no copy has been pushed for it yet. A
-+frame loaded at edge *n+1* takes the lookahead head's bitmap as its mask, with
-+the bit of the head's source VF cleared when LOOPBACK_SUPPRESS is 1 in cycle
-+*n*, the head's loopback flag is set and the source VF is below NUM_VF
-+(section Loopback suppression).
+ A *beat* is one 64-byte transfer. A *frame* is the beats from the first after a
+ ``tlast`` up to and including the next ``tlast``. A *decision* is the pick
+-loop's verdict on one VF of one frame: a *copy* or a *drop*.
++loop's verdict on one VF of one frame: a *copy*, a *drop*, or a *suppressed*
++decision (section Loopback suppression).
  
- In cycle *n*:
+ Sizes
+ -----
+@@ -279,10 +280,11 @@
+   decision. The frame's expansion is done at edge *n+1*, and the lookahead head
+   (if any) is loaded at the same edge.
+ * Otherwise the loop picks the lowest set bit *v* of the mask and decides:
+-  a *copy* if both credits of VF *v* are nonzero in cycle *n*, else a *drop*.
+-  Bit *v* is cleared at edge *n+1*. If it was the last set bit, the frame's
+-  expansion is done at edge *n+1* and the lookahead head (if any) is loaded at
+-  the same edge.
++  *suppressed* if LOOPBACK_SUPPRESS is 1 in cycle *n*, the frame's loopback
++  flag is set and *v* is the frame's source VF, else a *copy* if both credits
++  of VF *v* are nonzero in cycle *n*, else a *drop*. Bit *v* is cleared at edge
++  *n+1*. If it was the last set bit, the frame's expansion is done at edge
++  *n+1* and the lookahead head (if any) is loaded at the same edge.
  
-@@ -583,15 +587,86 @@
+ The outcome reaches the rest of the block through three qualifier nets, in the
+ same cycle as the encoded VF index *v*:
+@@ -296,16 +298,16 @@
+ count_drop      VF *v*'s drop pre-count rises by one
+ ==============  ==============================================================
+ 
+-consume_credit is high in every decision cycle, and each VF of the credit bank
+-ands it with its own eligibility flag and the one-hot pick. The decrement thus
+-needs no OR over the flags, and the wide fan-out of the net starts early in the
+-cycle. push_copy is high for a copy and count_drop for a drop. The three stay
+-separate nets through synthesis, each from a gate of its own, so that the ECO
+-can gate each of them.
+-
+-*first* is set on the first descriptor pushed for a frame. The copy queue is a
+-FIFO of four descriptors. Its full register is loaded at each edge with 1 when
+-the queue holds four descriptors after the edge.
++consume_credit is high in every decision cycle that is not suppressed, and
++each VF of the credit bank ands it with its own eligibility flag and the one-hot
++pick. The decrement thus needs no OR over the flags. push_copy is high for a
++copy and count_drop for a drop. The three stay separate nets through synthesis,
++each from a gate of its own, and a suppressed decision holds all three low.
++
++*first* is set on the first descriptor pushed for a frame, so a suppressed
++decision passes it on to the next copy. The copy queue is a FIFO of four
++descriptors. Its full register is loaded at each edge with 1 when the queue
++holds four descriptors after the edge.
+ 
+ The bitmap's bits at or above NUM_VF are already cleared, so they never take a
+ decision. An empty bitmap takes one decision cycle, makes no decision, and its
+@@ -583,15 +585,72 @@
  and stacked vias. M6 carries no straps, so that the crossing over the staging
  row keeps its tracks.
  
@@ -132,7 +165,7 @@
 +routed layout. The source VF and loopback flag travel with the frame from the
 +expansion entry through the lookahead and the loop into the copy descriptor,
 +and the egress drives ``m_axis_tid`` and ``m_axis_tuser`` from the descriptor,
-+so the base revision already holds both in the lookahead.
++so the base revision already holds both in the loop.
 +
 +The flop is in the register file on axil_clk, next to GT_INDEX, and the
 +register reset clears it. A core reset leaves it as it is. Its output goes to
@@ -141,28 +174,19 @@
 +copy of the bit on core_clk would need a second flop and a core request, and
 +the core reset would clear it.
 +
-+In the RTL, the loop clears the source VF's bit as it loads the frame (section
-+Pick loop). The one-hot decode of the lookahead head's source VF, gated by the
-+flop and the head's loopback flag, is inverted and anded into the bitmap on
-+the mask register's load. The decode covers only the VFs below NUM_VF, so a
-+source VF at or above NUM_VF clears nothing. The qualifiers, the pick, the end
-+of the frame and the lookahead pop keep their base logic, so the source VF
-+takes no decision cycle and every other member is decided as in the base
-+revision, one cycle earlier if it is above the source VF. A frame whose only
-+member is its source VF enters the loop with an empty mask and ends as an
-+empty bitmap does. A frame keeps the mask it was loaded with, whatever is
-+written to CONTROL while it is decided.
++In the RTL, a 7-bit compare of *v* with the frame's source VF is anded with
++the frame's loopback flag and the flop into *suppress*, and consume_credit,
++push_copy and count_drop are held low while *suppress* is high. The mask, the
++frame's end and the lookahead pop do not depend on the qualifiers, so a
++suppressed decision takes its cycle, clears its bit and ends its frame exactly
++as a drop does. *v* is always below NUM_VF, so a source VF at or above NUM_VF
++never matches.
 +
-+The clear sits on the load because the decision has no time left for it.
-+Three earlier forms gated the qualifiers at the decision, in series with
-+consume_credit or its decision gate, which the released base leaves 55.5 ps of
-+slack, and each missed setup on the routed base (runs records Loopback
-+suppression ECO on r14 and Loopback ECO on the signed-off base). The load's
-+bitmap leg comes from the lookahead registers through the read pointer's
-+select and arrives early in the cycle, and the head's source VF, its loopback
-+flag and the read pointer are registers, so the decode has most of a cycle.
-+The qualifier nets, the pick, the credit bank and the drop counter are not
-+touched.
++The loop reads the flop in every decision cycle and does not latch it with the
++frame. A write to CONTROL loads the flop at the axil_clk edge at which
++``bvalid`` rises, and the decision of the core cycle that starts at that edge
++is the first to use the new value (interface document, section Loopback
++suppression).
 +
 +Layout form
 +~~~~~~~~~~~
@@ -202,8 +226,3 @@
 +That is 148 of the 150 gates, and the CONTROL flop. Four inverters that the
 +base already has (on the read pointer's bits, axil_rst and ar_word[1]) give the
 +other polarities that the gates need.
-+
-+A write to CONTROL loads the flop at the axil_clk edge at which ``bvalid``
-+rises, and a frame that the loop loads in the core cycle that starts at that
-+edge, or later, uses the new value (interface document, section Loopback
-+suppression).
