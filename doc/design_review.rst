@@ -197,23 +197,27 @@ Findings
        used only under the decode hit.
      - ``make check-four-state``, gate-level simulation in sign-off
    * - L1
-     - The source VF no longer takes a decision cycle: with members {2, 5, 9}
-       and source 2, VF 5 is decided one cycle earlier than when the
-       suppressed decision took its cycle, and the frame ends one cycle
-       earlier. The requirements describe the suppressed copy as taking its
-       decision cycle like a drop.
+     - In the fourth form the source VF takes no decision cycle: with members
+       {2, 5, 9} and source 2, VF 5 is decided one cycle earlier than with the
+       bit clear, and the frame ends one cycle earlier. The requirements
+       describe the suppressed copy as taking its decision cycle like a drop.
      - serious
-     - The interface and the specification state the new timing, and the
-       reference model clears the bit at its load. The departure from the
-       requirements' wording stands as an open item.
+     - The source VF keeps its decision cycle, in which the loop holds
+       consume_credit, push_copy and count_drop low, and CONTROL is read at
+       each decision. Every later member is therefore decided in the same
+       cycle as with the bit clear, as the interface and the specification
+       state.
      - ``test=loopback`` (copy stream compared with the model cycle for
        cycle, cases source first, middle and last)
    * - L2
-     - With the source VF the last member, the frame's expansion is done at
-       the last other member's decision, and the slot and lookahead free one
-       cycle earlier (``s_axis_tready`` differs from the earlier model).
+     - In the fourth form, with the source VF the last member, the frame's
+       expansion is done at the last other member's decision, and the slot and
+       lookahead free one cycle earlier (``s_axis_tready`` differs from the
+       earlier model).
      - minor
-     - The interface's case table gives the new end.
+     - The suppressed decision is the frame's last, and the frame's expansion
+       is done in its cycle, as after a drop. The interface's case table gives
+       that end.
      - ``test=loopback`` (source last)
    * - L3
      - The bit is sampled when the frame is loaded into the loop, not at the

@@ -341,14 +341,12 @@ ID and CONFIG read the same in both revisions. To tell them apart, software
 writes 1 to CONTROL (0x008) and reads it back: the base revision ignores the
 write and reads 0, and the ECO revision reads 1. Write 0 again afterwards,
 because while the bit is set the ECO revision sends no copy of a loopback
-frame to the frame's own source VF. The pick loop clears that VF's bit as it
-loads the frame, so the VF takes no decision cycle, consumes no credit and
-counts no drop, and every other member of the group gets its copy or drop as
-before, one cycle earlier if it lies above the source VF. A frame keeps the
-value of the bit that it was loaded with. The bit resets to 0 with
-axil_rst_n and keeps its value through a core reset, so the ECO revision
-behaves exactly as the base until software sets it (interface document,
-section Loopback suppression).
+frame to the frame's own source VF. That VF keeps its decision cycle, as a drop
+does, but takes no copy, consumes no credit and counts no drop, so every other
+member of the group is decided in its usual cycle. The pick loop reads the bit
+at each decision. The bit resets to 0 with axil_rst_n and keeps its value
+through a core reset, so the ECO revision behaves exactly as the base until
+software sets it (interface document, section Loopback suppression).
 
 The ECO revision has the base's outline, pins, pin order, power grid and clock
 tree, with the CONTROL flop as one more axil_clk sink, so this guide's
