@@ -262,11 +262,14 @@ axil_rst_n   4 axil_clk cycles          clears the AXI4-Lite slave and the
 ===========  =========================  ======================================
 
 The two resets are independent, and you can assert and release them in any
-order. After core_rst_n is released, the core clears one drop counter row a
-cycle, and ``s_axis_tready`` and ``cr_ready`` first rise in the cycle after
-STATUS.INIT_DONE is set. A register access that needs the core answers SLVERR
-while the core is in reset or initializing, so software should poll
-STATUS.INIT_DONE before it writes the group table or the VF configuration.
+order. core_rst_n is the reset of the ``s_axis_``, ``m_axis_`` and credit
+interfaces, so reset their far ends with it: a copy that it cuts ends without
+``tlast``, and every credit is zero after it. After core_rst_n is released, the
+core clears one drop counter row a cycle, and ``s_axis_tready`` and
+``cr_ready`` first rise in the cycle after STATUS.INIT_DONE is set. A register
+access that needs the core answers SLVERR while the core is in reset or
+initializing, so software should poll STATUS.INIT_DONE before it writes the
+group table or the VF configuration.
 
 Scan
 ----
@@ -338,14 +341,12 @@ ID and CONFIG read the same in both revisions. To tell them apart, software
 writes 1 to CONTROL (0x008) and reads it back: the base revision ignores the
 write and reads 0, and the ECO revision reads 1. Write 0 again afterwards,
 because while the bit is set the ECO revision sends no copy of a loopback
-frame to the frame's own source VF. The pick loop clears that VF's bit as it
-loads the frame, so the VF takes no decision cycle, consumes no credit and
-counts no drop, and every other member of the group gets its copy or drop as
-before, one cycle earlier if it lies above the source VF. A frame keeps the
-value of the bit that it was loaded with. The bit resets to 0 with
-axil_rst_n and keeps its value through a core reset, so the ECO revision
-behaves exactly as the base until software sets it (interface document,
-section Loopback suppression).
+frame to the frame's own source VF. That VF keeps its decision cycle, as a drop
+does, but takes no copy, consumes no credit and counts no drop, so every other
+member of the group is decided in its usual cycle. The pick loop reads the bit
+at each decision. The bit resets to 0 with axil_rst_n and keeps its value
+through a core reset, so the ECO revision behaves exactly as the base until
+software sets it (interface document, section Loopback suppression).
 
 The ECO revision has the base's outline, pins, pin order, power grid and clock
 tree, with the CONTROL flop as one more axil_clk sink, so this guide's
