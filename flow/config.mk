@@ -44,7 +44,7 @@ export PDN_TCL = $(MCR_FLOW_DIR)/scripts/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(MCR_FLOW_DIR)/scripts/stitch_scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(MCR_FLOW_DIR)/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(MCR_FLOW_DIR)/scripts/place_repair.tcl
 export MCR_SCAN_AXIL_CHAINS = 1
 
