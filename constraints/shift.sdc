@@ -10,9 +10,6 @@ if {![file exists [file join $constraints_dir clocks.tcl]]} {
 }
 source [file join $constraints_dir clocks.tcl]
 
-# Hold the scan enable high, as it is for the whole shift.
-set_case_analysis 1 [get_ports scan_en]
-
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set axil_outside [at_mean_arrival axil_clk]
@@ -26,6 +23,8 @@ set_output_delay {*}$axil_outside -max 4000 $axil_outputs
 set_output_delay {*}$axil_outside -min 0 $axil_outputs
 
 # Every other port on core_clk
+# scan_en has no case analysis here, so that its tree to every SE pin is timed against the 4000 ps budget below,
+# and the functional paths are timed at the shift clock with it.
 set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
 set core_inputs [get_ports [concat {s_axis_*} {m_axis_*} {cr_*} core_rst_n scan_en [lmap chain $core_chains {format {scan_in[%d]} $chain}]] -filter "direction == input"]
 set core_outputs [get_ports [concat {s_axis_*} {m_axis_*} {cr_*} [lmap chain $core_chains {format {scan_out[%d]} $chain}]] -filter "direction == output"]

@@ -15,14 +15,6 @@ set ::clock_tree_built 1
 read_sdc [file join $::env(MCR_ROOT) constraints $mode.sdc]
 set_propagated_clock [all_clocks]
 
-# Lift the shift mode's case analysis on scan_en for this measurement
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so the gated branches would have no clock.
-# scan_en reaches the clock network only at the gates' SE pins, so the arrivals are those of the shift clock tree.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  puts "load: case analysis on scan_en lifted, the gates pass the clock as they do in shift"
-}
-
 # Read the layout's parasitics, or estimate them from placement
 if {[info exists ::env(MCR_SPEF)] && $::env(MCR_SPEF) ne ""} {
   read_spef $::env(MCR_SPEF)

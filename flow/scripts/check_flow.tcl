@@ -22,68 +22,12 @@ proc result {name passed detail} {
 set ::clock_tree_built 0
 read_sdc $::env(MCR_SDC)
 
-# Return the clock gate that clocks a register instance, or an empty string
-proc gating_cell {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ne "CLK"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-        return [[$driver getInst] getName]
-      }
-    }
-  }
-  return ""
-}
-
 # Count unconstrained endpoints
-# With scan_en held at 1 (shift), OpenSTA passes no clock edge through an ICG whose SE is 1, so every
-# register behind a clock gate, and every pin or port that such registers alone drive, is listed as
-# unconstrained although the gate is open. In the shift constraints those are counted apart, and any
-# other unconstrained endpoint fails the check; in every other mode each one fails it.
-set shift_mode [string match shift* [file tail $::env(MCR_SDC)]]
 sta::redirect_string_begin
 check_setup -unconstrained_endpoints -verbose
 set unconstrained [string trim [sta::redirect_string_end]]
 set listed [lsearch -all -inline -regexp [split $unconstrained "\n"] {^\s+\S}]
-set gated 0
-set other {}
-foreach line $listed {
-  set name [string trim $line]
-  if {[$block findBTerm $name] ne "NULL"} {
-    set endpoint [get_ports $name]
-  } else {
-    set endpoint [get_pins $name]
-  }
-  # Explained when every startpoint in its fan-in is a register behind a clock gate
-  set explained 0
-  if {$shift_mode} {
-    set starts [get_fanin -to $endpoint -startpoints_only -flat]
-    set explained [expr {[llength $starts] > 0}]
-  } else {
-    set starts {}
-  }
-  foreach start $starts {
-    if {[catch {sta::sta_to_db_inst [$start instance]} inst]} {
-      set inst "NULL"
-    }
-    if {$inst eq "NULL" || [gating_cell $inst] eq ""} {
-      set explained 0
-      break
-    }
-  }
-  if {$explained} {
-    incr gated
-  } else {
-    lappend other $name
-  }
-}
-result unconstrained_endpoints [expr {[llength $other] == 0}] "[llength $listed] listed, $gated behind a clock gate held open by scan_en in shift, others: [expr {[llength $other] ? [lrange $other 0 5] : {none}}]"
+result unconstrained_endpoints [expr {[llength $listed] == 0}] "[llength $listed] listed[expr {[llength $listed] ? ": [lrange [lmap line $listed {string trim $line}] 0 5]" : ""}]"
 
 # Check that each macro is placed, fixed, inside the core, on the grid and clear of the others
 set core [$block getCoreArea]
