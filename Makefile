@@ -22,6 +22,9 @@ ORFS = $(MAKE) -C $(FLOW_HOME) $(ORFS_SETTINGS) NUM_CORES=$(NUM_CORES)
 ROUTE_THREADS ?= 10
 
 RESULTS = $(WORK_HOME)/results/asap7/ulysses_mcr/base
+# The base revision's layout: the flow's routed layout after the first ECO round (eco1)
+BASE_VARIANT = eco
+BASE_RESULTS = $(WORK_HOME)/results/asap7/ulysses_mcr/$(BASE_VARIANT)
 
 .PHONY: synth floorplan place cts route final eco0 eco1 eco ci-place check-floorplan check-flow layout-image
 
@@ -76,8 +79,11 @@ define eco_round
 	$(ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
 endef
 
+# The first round repairs slew and capacitance only. Its result is the base revision's layout: run r19's routed
+# layout had 4 pins over the slew limit at the slow corner and 28 at the fast one.
+ECO1_SETTINGS ?= MCR_ECO_RESIZE=1 MCR_ECO_SKIP_TIMING=1
 eco1: final
-	$(call eco_round,eco,base,5_route_drc.rpt)
+	$(call eco_round,eco,base,5_route_drc.rpt,$(ECO1_SETTINGS))
 
 eco: eco1
 	$(call eco_round,eco2,eco,eco_route_drc.rpt)
@@ -124,7 +130,7 @@ layout-image:
 # Project checks that sign-off does not make
 # Each reads the routed results (base variant), as sign-off does, unless given others, for example OWN_ODB=$(RESULTS)/3_place.odb.
 OWN_DIR ?= $(CURDIR)/build/checks
-OWN_RESULTS ?= $(RESULTS)
+OWN_RESULTS ?= $(BASE_RESULTS)
 OWN_ODB ?= $(OWN_RESULTS)/6_final.odb
 OWN_NETLIST ?= $(OWN_RESULTS)/6_final.v
 OWN_FLOORPLAN ?= $(RESULTS)/2_floorplan.odb
@@ -166,7 +172,7 @@ endef
 
 # Views for placing the block on the chip: GDS, abstract, Liberty and SPEF at each corner, netlist and the modes' SDC
 # VIEWS_RESULTS names the routed results (the ECO revision's, for example), VIEWS_REVISION the folder under build/views.
-VIEWS_RESULTS ?= $(RESULTS)
+VIEWS_RESULTS ?= $(BASE_RESULTS)
 VIEWS_REVISION ?= $(notdir $(patsubst %/,%,$(VIEWS_RESULTS)))
 VIEWS_DIR = $(CURDIR)/build/views/$(VIEWS_REVISION)
 VIEWS_SIGNOFF ?= $(OWN_SIGNOFF)
@@ -220,7 +226,7 @@ views:
 # Both revisions' views, each read back against its own sign-off run
 .PHONY: views-all
 views-all:
-	$(MAKE) --no-print-directory views views-check VIEWS_RESULTS=$(RESULTS) VIEWS_REVISION=base \
+	$(MAKE) --no-print-directory views views-check VIEWS_RESULTS=$(BASE_RESULTS) VIEWS_REVISION=base \
 	  VIEWS_SIGNOFF=$(CURDIR)/build/signoff/ulysses_mcr
 	$(MAKE) --no-print-directory views views-check VIEWS_RESULTS=$(ECO_FUNCTIONAL_RESULTS) VIEWS_REVISION=eco \
 	  VIEWS_SIGNOFF=$(CURDIR)/build/signoff/ulysses_mcr_eco
@@ -344,6 +350,20 @@ check-four-state:
 check-four-state-netlist:
 	@$(MAKE) --no-print-directory check-four-state FOUR_STATE_SOURCE=netlist FOUR_STATE_DIR=four_state_netlist
 
+# Macros and power grid of the ECO revision as in the base: sign-off's frozen check holds the macros only together
+# with every other cell, which the ECO moves a few of, and the grid's layers M1, M2 and M5 only together with the
+# signal wires that the ECO routes on them
+# Seen to fail: a copy of an ECO database with the drop counters' macro moved by one site, and one with one M9 strap
+# of VDD taken off.
+ECO_START_ODB ?= $(BASE_RESULTS)/6_final.odb
+check-frozen-parts:
+	@mkdir -p $(OWN_DIR)/frozen
+	@MCR_BASE_ODB=$(ECO_START_ODB) MCR_ODB=$(OWN_ODB) openroad -no_splash -threads 1 -exit \
+	  $(CURDIR)/scripts/frozen_parts.tcl > $(OWN_DIR)/frozen/frozen_parts.log 2>&1; \
+	status=$$?; grep "^frozen_parts:" $(OWN_DIR)/frozen/frozen_parts.log; \
+	if [ $$status != 0 ] || ! grep -q "^frozen_parts: PASS" $(OWN_DIR)/frozen/frozen_parts.log; then \
+	  echo "check-frozen-parts: FAIL"; exit 1; fi; echo "check-frozen-parts: PASS"
+
 # Every project check, each run even when an earlier one fails
 signoff-own:
 	@failed=; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -353,7 +373,7 @@ signoff-own:
 # ECO on that layout (signoff-eco). --record writes each run's figures into runs/signoff.csv.
 SIGNOFF_THREADS ?= $(NUM_CORES)
 # The command stays on a line of its own, without $(MAKE), so that make -n only prints it.
-signoff: final
+signoff: eco1
 	@mkdir -p $(OWN_DIR)
 	@signoff run -j $(SIGNOFF_THREADS) signoff/ulysses_mcr.toml --record; echo $$? > $(OWN_DIR)/signoff.status
 	@$(MAKE) --no-print-directory signoff-own; echo $$? > $(OWN_DIR)/own.status
@@ -365,17 +385,19 @@ signoff: final
 
 # The ECO revision: patched sources and their synthesis, the stage on the base's routed layout, its sign-off
 # configuration, and the project checks on its results (four-state on the patched RTL and on its netlist)
-ECO_FUNCTIONAL_RESULTS = $(WORK_HOME)/results/asap7/ulysses_mcr/eco_functional
+ECO_FUNCTIONAL_RESULTS = $(WORK_HOME)/results/asap7/ulysses_mcr/eco_functional2
 ECO_OWN_DIR = $(CURDIR)/build/checks_eco
 .PHONY: signoff-eco
-signoff-eco: final
+signoff-eco: eco1
 	@mkdir -p $(ECO_OWN_DIR)
 	$(MAKE) --no-print-directory eco-src
 	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory eco-functional
+	$(MAKE) --no-print-directory eco-functional-size
 	@signoff run -j $(SIGNOFF_THREADS) signoff/ulysses_mcr_eco.toml --record; echo $$? > $(ECO_OWN_DIR)/signoff.status
 	@$(MAKE) --no-print-directory signoff-own OWN_RESULTS=$(ECO_FUNCTIONAL_RESULTS) OWN_DIR=$(ECO_OWN_DIR) \
-	  OWN_SIGNOFF=$(CURDIR)/build/signoff/ulysses_mcr_eco RTL_FILES="$$(ls $(CURDIR)/$(ECO_SRC)/rtl/*.sv | tr '\n' ' ')"; own=$$?; \
+	  OWN_SIGNOFF=$(CURDIR)/build/signoff/ulysses_mcr_eco RTL_FILES="$$(ls $(CURDIR)/$(ECO_SRC)/rtl/*.sv | tr '\n' ' ')" \
+	  OWN_CHECKS="$(OWN_CHECKS) check-frozen-parts"; own=$$?; \
 	command=$$(cat $(ECO_OWN_DIR)/signoff.status 2>/dev/null || echo 1); \
 	echo "signoff-eco: sign-off command exit $$command, project checks exit $$own"; \
 	[ "$$command" = 0 ] && [ $$own = 0 ]
@@ -424,14 +446,14 @@ CUT_POINTS_LOG = $(CURDIR)/build/eco/cut_points.log
 .PHONY: eco-cut-points
 eco-cut-points:
 	@mkdir -p $(dir $(CUT_POINTS_LOG))
-	@eval "$$($(VIEWS_KIT))"; hash=$$(sha256sum $(RESULTS)/6_final.odb | cut -c1-64); \
+	@eval "$$($(VIEWS_KIT))"; hash=$$(sha256sum $(BASE_RESULTS)/6_final.odb | cut -c1-64); \
 	spef=$(CURDIR)/build/signoff/ulysses_mcr/parasitics/SS.spef; \
 	if [ -f $$spef ] && grep -q $$hash $(CURDIR)/build/signoff/ulysses_mcr/report.json 2>/dev/null; then \
 	  echo "eco-cut-points: sign-off's extraction, $$spef"; \
 	else \
-	  spef=$(RESULTS)/6_final.spef; echo "eco-cut-points: the flow's extraction, $$spef"; \
+	  spef=$(BASE_RESULTS)/6_final.spef; echo "eco-cut-points: the flow's extraction, $$spef"; \
 	fi; \
-	MCR_ROOT=$(CURDIR) MCR_CORNER=SS MCR_MODE=func MCR_ODB=$(RESULTS)/6_final.odb MCR_SPEF=$$spef \
+	MCR_ROOT=$(CURDIR) MCR_CORNER=SS MCR_MODE=func MCR_ODB=$(BASE_RESULTS)/6_final.odb MCR_SPEF=$$spef \
 	  MCR_LIBS="$$WC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" openroad -no_splash -threads 4 -exit \
 	  $(CURDIR)/scripts/eco_cut_points.tcl > $(CUT_POINTS_LOG) 2>&1 || { tail -5 $(CUT_POINTS_LOG); exit 1; }; \
 	grep "^cut_points:" $(CUT_POINTS_LOG)
@@ -443,4 +465,13 @@ eco-cut-points:
 ECO_SWAPS ?= 300
 .PHONY: eco-functional
 eco-functional:
-	$(call eco_round,eco_functional,base,5_route_drc.rpt,MCR_ECO_SWAPS=$(ECO_SWAPS),eco_functional)
+	$(call eco_round,eco_functional,$(BASE_VARIANT),eco_route_drc.rpt,MCR_ECO_SWAPS=$(ECO_SWAPS),eco_functional)
+
+# A second round on the loopback ECO's routed layout sizes cells up on the setup paths that still miss, timed with
+# the functional constraints (the flow's own hold consume_credit's paths 100 ps under the clock) and without
+# buffers, so that the ECO keeps within its 150 gates. Run r19f missed by 14.9 ps after routing on the flow's
+# extraction, behind weak base cells on the credit bank's read-ahead path.
+ECO_SIZE_SETTINGS = MCR_ECO_RESIZE=1 MCR_ECO_SIZE_ONLY=1 MCR_SDC=$(CURDIR)/constraints/func.sdc
+.PHONY: eco-functional-size
+eco-functional-size:
+	$(call eco_round,eco_functional2,eco_functional,eco_route_drc.rpt,$(ECO_SIZE_SETTINGS))

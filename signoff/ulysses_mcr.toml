@@ -10,11 +10,10 @@ related_clocks = [["core_clk", "axil_clk"]]
 
 [vars]
 design = "design.json"
-# The flow's results: synthesis and the routed layout in the base variant. The ECO stage does not mend the
-# layout as it stands (r14's round kept 169 routing markers), so sign-off judges the routed layout;
-# -D layout=eco or layout=eco2 judges an ECO round.
+# The flow's results: synthesis in the base variant, and the routed layout after the first ECO round (make eco1),
+# which repairs slew and capacitance only; -D layout=base judges the flow's routed layout.
 flow = "build/flow/results/asap7/ulysses_mcr"
-layout = "base"
+layout = "eco"
 
 [files]
 synth = "$flow/base/1_2_yosys.v"

@@ -11,19 +11,21 @@ related_clocks = [["core_clk", "axil_clk"]]
 [vars]
 flow = "build/flow/results/asap7/ulysses_mcr"
 
-# The ECO's routed layout, and the patched sources synthesized as the flow does (make eco-synth)
+# The ECO's routed layout after its sizing round, and the patched sources synthesized as the flow does (make
+# eco-synth)
 [files]
 synth = "build/eco/1_synth.v"
-odb = "$flow/eco_functional/6_final.odb"
-gds = "$flow/eco_functional/6_final.gds"
+odb = "$flow/eco_functional2/6_final.odb"
+gds = "$flow/eco_functional2/6_final.gds"
 
 # The ECO against the base layout that it was made on
-# Macros, clock tree and power grid stay as they are. The stage moves no existing cell, so placement holds the
-# macros with every other cell, and the grid's supply layers hold its straps, rails and vias.
+# Macros, clock tree and power grid stay as they are. M8 and M9 carry only the grid. Its rails and straps on M1,
+# M2 and M5 share those layers with signal wires that the ECO routes, and the stage moves the few cells that it
+# resizes, so the project's check-frozen-parts holds the macros' places and every supply shape.
 [frozen]
-start = "$flow/base/6_final.odb"
-keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M5", "M8", "M9"]
+start = "$flow/eco/6_final.odb"
+keep = ["clock_tree", "pins", "pin_order", "outline"]
+layers = ["M8", "M9"]
 except = ["u_regs.loopback_suppress$_SDFFE_PP0P_"]
 reason = "the CONTROL flop (LOOPBACK_SUPPRESS) is the ECO's one new register, a sink added to an axil_clk leaf"
 

@@ -163,7 +163,10 @@ proc swap_failing_paths {margin} {
   }
   return $swapped
 }
-if {!$no_repair} {
+# The sizing round leaves the swaps out: after swaps the parasitics read again stop repair with EST-0104 (run
+# r19f2), and its misses lie on cells that are SLVT already.
+set size_only [expr {[info exists ::env(MCR_ECO_SIZE_ONLY)] && $::env(MCR_ECO_SIZE_ONLY)}]
+if {!$no_repair && !$size_only} {
   set swapped [swap_failing_paths $eco_setup_margin]
   eco_report "after $swapped threshold swaps"
 }
@@ -194,12 +197,18 @@ global_route -start_incremental
 # The repairs below change footprints and nets, so every net that they touch is routed again; MCR_ECO_RESIZE=1
 # turns them on. On r14e1 they added 9 buffers and grew an SDFHx2 to SDFHx4 (moved one row) in the credit bank,
 # and the router kept 169 markers around them. MCR_ECO_NO_REPAIR=1 leaves out the threshold swaps too, so that the round
-# must give back the layout that it read. MCR_ECO_SKIP_TIMING=1 keeps only the slew and capacitance repair.
+# must give back the layout that it read. MCR_ECO_SKIP_TIMING=1 keeps only the slew and capacitance repair, and
+# MCR_ECO_SIZE_ONLY=1 only the setup repair by sizing, which adds no cell.
 set resize [expr {[info exists ::env(MCR_ECO_RESIZE)] && $::env(MCR_ECO_RESIZE)}]
 if {$no_repair} {
   puts "eco: repairs left out (MCR_ECO_NO_REPAIR)"
 } elseif {!$resize} {
   puts "eco: resizing and buffering left out (MCR_ECO_RESIZE)"
+} elseif {$size_only} {
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_tns_percent -skip_last_gasp \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+  eco_report "after setup repair by sizing"
+  puts "eco: buffers, clones, slew and hold repairs left out (MCR_ECO_SIZE_ONLY)"
 } elseif {[info exists ::env(MCR_ECO_SKIP_TIMING)] && $::env(MCR_ECO_SKIP_TIMING)} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
   eco_report "after slew and capacitance repair"
