@@ -7,9 +7,11 @@ budgets were recomputed. Each row below is a fault that was shown with a
 failing case, the fix now in the specification, and the testbench run or flow
 run that covers it. A second reading of the plan added rows S1 to S4, and a reading of the
 credit bank's read ahead (specification, Credit bank) against the frozen bank
-and the reference model added rows C1 to C4. A reading of the loopback ECO's fourth
-form (the source VF's bit cleared as the frame enters the pick loop) against
-the interface's section Loopback suppression added rows L1 to L7. Runs are
+and the reference model added rows C1 to C4. A reading of a form of the
+loopback ECO that cleared the source VF's bit as the frame entered the pick
+loop, against the interface's section Loopback suppression, added rows L1 to
+L7, and a reading of the released layout and its sign-off modes against the
+requirements added rows B1 and B2. Runs are
 named as the testbench's plusargs (``test=r1`` and so on) or as the flow run in
 the runs table.
 
@@ -77,13 +79,7 @@ Findings
      - Three central qualifier nets (consume_credit, push_copy, count_drop)
        kept through synthesis, with the encoded VF index in the same cycle and
        slack left for a 7-bit compare.
-     - The base kept the three nets, but left consume_credit 55.5 ps of slack
-       at the slow corner, not the compare's time. The forms that gated the
-       qualifiers missed setup: the compare by 581.7 ps (r14f), the
-       suppression from the mask and frame_src registers by 177.4 ps (r17f).
-       The fourth form clears the source VF's bit at the mask load and
-       leaves the qualifiers as they are (runs record Loopback ECO at the
-       mask load, run r18f).
+     - Runs r14f and r17f (the slack was not there, row B1), run r19f
    * - R7
      - A clock trunk to the middle of the north band left sinks up to 490 um of
        route from the port, 420 to 465 ps at the slow corner.
@@ -225,36 +221,56 @@ Findings
        ``bvalid`` first high in the source's decision cycle, VF 12 gets its
        copy.
      - serious
-     - The interface gives the load cycle as the sampling point.
-     - ``test=loopback``, CONTROL write sweep (writes of 1 and 0 meet the
-       load in the response cycle and one cycle before it)
+     - The loop reads CONTROL at each decision, and the interface gives the
+       decision as the sampling point.
+     - ``test=loopback``, CONTROL write sweep
    * - L4
      - A frame that stalls in the loop on a full copy queue keeps the
        suppression that it was loaded with, even if CONTROL is written during
        the stall. An idle loop loads a frame while the copy queue is full.
      - minor
-     - The interface's case table states both.
-     - ``test=loopback``, random traffic (stalls on a frame whose source bit
-       was cleared). A write during such a stall is not tested.
+     - The loop reads CONTROL at each decision, so a write during a stall
+       acts from the first decision after it.
+     - not tested (a CONTROL write during a stall)
    * - L5
      - A register reset while a frame is in the loop leaves that frame's
        suppression in place. Frames loaded after the reset acts use 0.
      - minor
-     - The interface's case table states it.
+     - Decisions from the edge at which the register reset acts read 0, as
+       the interface's case table states.
      - not tested (the bench resets the register side without traffic)
    * - L6
      - The lookahead pointer never reads 3, but equivalence compares next
        states over every state. The base synthesis reads the head's source,
        flag and bitmap as 0 there.
      - minor
-     - The layout form's rebuilt select reads source 127 (no VF) at pointer
-       3, and the gated load leg reads 0 there.
-     - sign-off's equiv on the ECO revision (run r18f)
+     - The present form reads the frame's registers and the mask, not the
+       lookahead entries.
+     - sign-off's equiv on the ECO revision (run r19f)
    * - L7
      - The plan of the layout form counted 81 AO21 gates on the mask
        registers' D inputs. The base has 82, one with the load leg on the
        other input, besides 13 OA21 and one OAI21.
      - minor
-     - The stage finds each register's load leg by its fan-in, whatever the
-       gate.
-     - the stage's log (96 load legs gated)
+     - The present form leaves the mask registers' D logic as it is.
+     - sign-off's equiv on the ECO revision (run r19f)
+   * - B1
+     - The released base (r16 to r18) left consume_credit 55.5 ps of slack
+       at the slow corner and placed the frame's source VF registers 115 um
+       from the mask registers, whose wire took 160 ps. No form within 150
+       gates that holds the qualifiers low in the source VF's decision cycle
+       met setup there (r14f -581.7 ps, r17f -177.4 ps).
+     - serious
+     - The base layout places the frame's source VF and loopback flag
+       registers beside the mask registers, and its flow times paths through
+       consume_credit's decision gate 100 ps under the clock (specification,
+       ECO provision).
+     - runs r19 and r19f
+   * - B2
+     - The shift constraints held scan_en at 1, so the timer disabled every
+       check from the port, and the routed scan_en tree to about 12,600 SE
+       pins was timed in neither sign-off mode.
+     - serious
+     - The shift mode leaves scan_en free under its 4,000 ps budget, so
+       sign-off times its tree at both corners.
+     - sign-off of run r19, shift mode

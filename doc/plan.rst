@@ -541,7 +541,9 @@ axil_clk). Every register bank with an enable sits behind mcr_clock_gate, whose
 test enable is ``scan_en``. The flow swaps plain flops for SDFH scan flops and
 stitches the chains by location. Registers whose enable is decided in the pick
 loop's cycle (the credit counters and the mask) are not gated, because their
-enable would join the loop path.
+enable would join the loop path. The shift mode times scan_en from its port to
+every SE pin, with 4,000 ps of the 10 ns period, and the functional mode holds
+it at 0.
 
 Budgets
 -------
@@ -595,3 +597,10 @@ through the lookahead and the loop into the copy descriptor, and the egress
 drives ``m_axis_tid`` and ``m_axis_tuser`` from the descriptor, so the base
 revision keeps them. The patch is a 7-bit compare of *v* with the source VF
 and a gate on each qualifier net, so those nets keep slack for it.
+
+The layout keeps that slack in two ways. The frame's source VF and loopback
+flag registers are placed beside the mask registers after global placement,
+because the layout form reads them together with the mask. The flow's own
+constraints time every path through consume_credit's decision gate 100 ps
+under the clock, where the gate and the test must fit ahead of the credit
+bank's fan-out. Sign-off times those paths at the clock period.

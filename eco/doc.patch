@@ -142,7 +142,7 @@
  
  The bitmap's bits at or above NUM_VF are already cleared, so they never take a
  decision. An empty bitmap takes one decision cycle, makes no decision, and its
-@@ -583,15 +585,72 @@
+@@ -585,22 +587,85 @@
  and stacked vias. M6 carries no straps, so that the crossing over the staging
  row keeps its tracks.
  
@@ -160,6 +160,13 @@
 -drives ``m_axis_tid`` and ``m_axis_tuser`` from the descriptor, so the base
 -revision keeps them. The patch is a 7-bit compare of *v* with the source VF
 -and a gate on each qualifier net, so those nets keep slack for it.
+-
+-The layout keeps that slack in two ways. The frame's source VF and loopback
+-flag registers are placed beside the mask registers after global placement,
+-because the layout form reads them together with the mask. The flow's own
+-constraints time every path through consume_credit's decision gate 100 ps
+-under the clock, where the gate and the test must fit ahead of the credit
+-bank's fan-out. Sign-off times those paths at the clock period.
 +LOOPBACK_SUPPRESS (CONTROL bit 0) stops the copy of a loopback frame to its own
 +source VF. The change is one flop and at most 150 gates, made as an ECO on the
 +routed layout. The source VF and loopback flag travel with the frame from the
@@ -191,38 +198,51 @@
 +Layout form
 +~~~~~~~~~~~
 +
-+The synthesized base has no net of its own for the head's bitmap or source VF,
-+because synthesis merges the lookahead select into the D logic of each mask
-+flop: an AO21 with la_pop on one input and the bitmap leg on the other for 82
-+bits, an OA21 with the inverted la_pop for 13, and an OAI21 with a NAND2 for
-+one. The ECO finds, in the D cone of each mask[v] flop, the net nearest D whose
-+fan-in holds only the lookahead's bitmap[v] registers and its read pointer,
-+and puts an OA31 on it. The leg becomes leg & (Gn | Qn | Rn), where Gn is low
-+when la_src[6:4] selects the group of *v*, and Qn and Rn are the inverted
-+two-bit decodes of la_src[3:2] and la_src[1:0] at *v*.
++The synthesized base has no net of its own for *suppress*, and the encoded pick
++settles too late for a compare, so the layout tests the mask and the frame's
++source VF registers directly. Whenever the mask has a set bit, *v* equals the
++source VF exactly when the mask bit at the source VF is set and no bit below
++it is set. The base places the source VF and loopback flag registers beside
++the mask registers and keeps consume_credit's paths 100 ps under the clock for
++this test (section ECO provision of the base revision).
 +
-+The head's source VF is rebuilt from the three entries' registers, which sit
-+some 120 um west of the mask flops. Each entry is armed by a NOR3 of its read
-+pointer's low bit, the inverted flop and its own loopback flag, and one AO333
-+for each bit gives the inverted source VF of the armed head. With no entry
-+armed, or at the unused pointer value 3, the source reads 127, which decodes to
-+no VF. A BUFx12f carries each bit, and the flop's value, over the long wires,
-+and the decodes sit beside the mask flops. The CONTROL write and read decodes
-+sit by the registers that they read, so that those registers keep short wires.
++The source VF selects its mask bit in two steps. Decodes of bits 6:4 (group)
++and 3:2 (nibble), each in two copies, pick one bit of each of the 24 nibbles
++in four AND-OR trees (AO333, NOR3 and NAND3), and bits 1:0 then pick the bit
++and test the bits below it inside the nibble. The nibbles below the source's
++nibble must be empty, which the mask test's AND4 of each nibble's inverted
++bits already gives for 20 of the 24. An OA31 on the earlier input of each
++decision gate then holds the qualifier low when the bit is the lowest set one,
++the frame's loopback flag is set and the flop is set. The consume gate has a
++copy of the last stages of the test to itself, and the push and drop gates
++share another.
++
++The source VF registers become SDFHx4, and a buffer beside each takes over
++their loads in the base, so that their outputs drive the decodes alone. The
++flop sits on the axil_clk leaf nearest the loop, because the loop reads it
++within a core cycle while the register file has a whole axil_clk cycle. Its
++write and read decodes sit by the register file's registers, with one BUFx12f
++on each long wire.
 +
 +=========================================  ==========
 +Part                                       Gates
 +=========================================  ==========
-+OA31 on the mask flops' bitmap legs        96
-+Entry selects (NOR3)                       3
-+Source VF (AO333)                          7
-+Read pointer copy                          1
-+Buffers on the long wires                  8
-+Inverters and decodes beside the mask      21
++Buffers on the source VF's base loads      7
++Inverters of the source VF                 7
++Group, nibble and bit decodes              24
++Mask bit selects (AND-OR trees)            48
++Bit and bits below in the nibble           10
++Nibbles and groups below                   26
++Enable and qualifier gates                 7
 +CONTROL write, hold, read and merge        12
-+Total                                      148
++Buffers on the CONTROL wires               3
++Total                                      144
 +=========================================  ==========
 +
-+That is 148 of the 150 gates, and the CONTROL flop. Four inverters that the
-+base already has (on the read pointer's bits, axil_rst and ar_word[1]) give the
-+other polarities that the gates need.
++That is 144 of the 150 gates, and the CONTROL flop. Two inverters that the base
++already has (on axil_rst and ar_word[1]) give the other polarities that the
++register file's gates need. The seven resized registers, the cells that the
++legalizer moves to fit them, and any threshold swaps on failing paths count
++against the 300 existing cells that may change. A second round on the routed
++layout sizes cells up on any setup path that still misses, without adding a
++cell, and counts against the same 300.
