@@ -388,7 +388,8 @@ signoff: eco1
 ECO_FUNCTIONAL_RESULTS = $(WORK_HOME)/results/asap7/ulysses_mcr/eco_functional2
 ECO_OWN_DIR = $(CURDIR)/build/checks_eco
 .PHONY: signoff-eco
-signoff-eco: eco1
+signoff-eco:
+	@test -f $(BASE_RESULTS)/6_final.gds || $(MAKE) --no-print-directory eco1
 	@mkdir -p $(ECO_OWN_DIR)
 	$(MAKE) --no-print-directory eco-src
 	$(MAKE) --no-print-directory eco-synth
