@@ -3,12 +3,13 @@ Ulysses-MCR integration guide
 
 Ulysses-MCR is one flat ASAP7 block with 12 SRAM macros, and the chip holds two
 instances of it, one for each 200 Gb/s port. This guide is for you if you place
-those instances, route to them and time them at the top. Every figure comes
-from run r16, the signed-off base revision, unless a row names another run.
-Release 1.0's run r17 and release 1.1's run r18 rebuilt the same base layout
-from a clean checkout, with equal database checksums at every stage, and signed
-it off with the same figures. The ports and registers themselves are given in the Ulysses-MCR
-interface document.
+those instances, route to them and time them at the top. Release 1.2's base
+revision is run r19e, a new layout of the same RTL (section Revisions). Its
+sign-off figures are given in section Revisions and in the port table's scan_en
+row. Every other figure comes from run r16, the base of releases 1.0 and 1.1,
+and shows the size of each margin rather than r19e's exact value; the views
+of r19e were not built. The ports and registers themselves are given in the
+Ulysses-MCR interface document.
 
 Views
 -----
@@ -137,12 +138,18 @@ r16, setup at the slow corner and hold at the fast corner.
      - 1,486
      - 1,273.9
      - 19.5
-   * - scan_en, scan_in[14:0], scan_out[14:0]
+   * - scan_in[14:0], scan_out[14:0]
      - core_clk
      - 400 in, 450 out
      - 543 / 493
      - 232.0 / 105.7
      - 4.4 / 78.8
+   * - scan_en (shift mode, r19e)
+     - core_clk at 10 ns
+     - 4,000
+     - 6,000
+     - 4,548.7
+     - 4.8 or more
    * - scan_in[15], scan_out[15]
      - axil_clk
      - 400 in, 450 out
@@ -155,6 +162,10 @@ with 5 fF, so your drivers should be at least that strong and your loads no
 larger. The input setup and hold figures are those of the worst endpoint whose
 worst path starts at the port. In the functional mode scan_en is held at 0,
 and in the shift mode every port has a budget of 4,000 ps of the 10 ns period.
+The scan_en row is timed in the shift mode, from the port to the SE pin of
+every scan flop and clock gate. Its setup figure is the shift mode's worst
+path, and its hold figure is the mode's worst hold slack, whose path starts
+elsewhere.
 
 Clocks
 ------
@@ -203,8 +214,8 @@ latest ones are from the project's insertion-delay check and include the
 macros' clock pins.
 
 For scan shift you drive the same undivided 100 MHz clock on both clock pins,
-with the divider bypassed, and scan_en high. Setup then has more than 5.5 ns of
-slack (sign-off, slow corner), and only the hold bounds apply: axil_clk at most
+with the divider bypassed, and scan_en high. Setup then has more than 4.5 ns of
+slack (sign-off of r19e, slow corner, on scan_en's own paths), and only the hold bounds apply: axil_clk at most
 16.5 ps after core_clk and at most 19.9 ps before it.
 
 Timing from the views
@@ -324,17 +335,18 @@ evenly across them.
 Revisions
 ---------
 
-Release 1.1 holds two revisions of the block, both built by run r18 from one
-clean checkout.
+Release 1.2 holds two revisions of the block, both built by run r19.
 
 ==========  ==========================================  ======================
 Revision    Content                                     Views
 ==========  ==========================================  ======================
-base        r18, the same layout as r16 and r17,        ``build/views/base``
-            signed off
-ECO         r18f, the base layout with CONTROL bit 0    ``build/views/eco``
+base        r19e, a new layout of the same RTL that     not built
+            leaves the loopback ECO room on its
+            decision; signed off
+ECO         r19f2, the base layout with CONTROL bit 0   not built
             (LOOPBACK_SUPPRESS) added by the loopback
-            ECO; signed off
+            ECO; not signed off (setup -8.7 ps at the
+            slow corner)
 ==========  ==========================================  ======================
 
 ID and CONFIG read the same in both revisions. To tell them apart, software
@@ -348,22 +360,25 @@ at each decision. The bit resets to 0 with axil_rst_n and keeps its value
 through a core reset, so the ECO revision behaves exactly as the base until
 software sets it (interface document, section Loopback suppression).
 
-The ECO revision has the base's outline, pins, pin order, power grid and clock
-tree, with the CONTROL flop as one more axil_clk sink, so this guide's
-placement, layers, budgets and power figures hold for both. Its sign-off of
-r18f differs from the base in these figures:
+The ECO revision has the base's outline, pins, pin order, power grid, macros and
+clock tree, with the CONTROL flop as one more axil_clk sink. It resizes the
+seven source VF registers and a few cells of the credit bank, and moves seven
+cells a few sites, the registers on their own clock leaves. Sign-off figures of
+both revisions:
 
 ===================================  ==================  ==================
-Figure (sign-off, slow corner        Base (r18)          ECO (r18f)
+Figure (sign-off, slow corner        Base (r19e)         ECO (r19f2)
 unless stated)
 ===================================  ==================  ==================
-Setup, func                          +11.0 ps            +10.6 ps
-Hold, fast corner                    +4.4 ps             +4.6 ps
-Mean insertion, core_clk / axil_clk  263.3 / 265.2 ps    263.5 / 265.8 ps
-Port skew, core_clk                  26.1 ps             26.2 ps
-Static drop, VDD / VSS               1.78% / 1.84%       1.78% / 1.84%
+Setup, func                          +20.6 ps            -8.7 ps
+Setup, shift (scan_en)               +4,548.7 ps         +4,545.6 ps
+Hold, fast corner                    +4.8 ps             +4.5 ps
+Mean insertion, core_clk / axil_clk  263.3 / 262.5 ps    263.9 / 262.7 ps
+Port skew                            35.0 ps             35.6 ps
+Static drop, worst rail              1.84%               1.84%
 Scan chain 15                        281 flops           282 flops
 ===================================  ==================  ==================
 
-Both revisions meet the same targets. The ECO revision's worst setup path is
-the base's own, inside the credit bank.
+The ECO revision misses setup by 8.7 ps on two paths from the source VF
+registers through the loopback test into the credit bank's read-ahead, and is
+therefore not signed off. Every other sign-off check of it passes.

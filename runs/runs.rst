@@ -55,6 +55,19 @@ r17f   loopback ECO on r17, routed          sign-off    -177.4     -139,948   +4
 r18    release 1.1: make signoff, both      sign-off    +11.0      0          +4.4       0         0       23,109
 r18f1  loopback ECO at the mask load        placement   +11.0      0          +0.4
 r18f   loopback ECO on r18, routed          sign-off    +10.6      0          +4.6       0         0
+r19    frame registers by the loop, flow    route       +21.0      0                     0         0       22,937
+       keeps consume_credit 100 ps
+r19t1  decision-cycle ECO on r19's global   placement   -121.7     -37,395    +15.0
+       route, OA31 gates, no carriage
+r19t2  buffer on frame_src's base loads     placement   -65.6      -2,368     +15.0
+r19t3  strong frame_src drivers, swaps      placement   -32.3      -259       +15.0
+r19t4  frame_src registers SDFHx4           placement   -16.8      -95        +15.0
+r19t5  bit tests copied for consume         placement   -9.0       -33        +15.0
+r19t6  r19t5 with repair_timing sizing      placement   -9.3       -13        +15.0
+r19e   r19 after a slew and capacitance     sign-off    +20.6      0          +4.8       0         0       22,937
+       round (eco1)
+r19f   loopback ECO on r19e, routed         route       -14.9      -45        +4.5                 0
+r19f2  sizing round on r19f                 sign-off    -8.7       -9.0       +4.5       0         0       22,963
 =====  ===================================  ==========  =========  =========  =========  ========  ======  ==========
 
 Records, by title: Trial placement at 943 ps (r0 to r2); Clock tree trials
@@ -67,7 +80,8 @@ egress counts (r12 routed, r13, r14 and its sign-off); Credit-bank gap between
 global and detailed routing (r14); ECO stage on r14 (r14e0, r14e2); Credit bank
 read ahead and the repair margin at global routing (r15, r16); Loopback
 suppression ECO on r14 (r14f); Loopback ECO on the signed-off base (r16f1 to
-r16f5, r17, r17f); Loopback ECO at the mask load (r18, r18f1, r18f). The DRC count                        placement
+r16f5, r17, r17f); Loopback ECO at the mask load (r18, r18f1, r18f); Loopback
+ECO in the decision cycle, on a base that leaves room for it (r19 to r19f2). The DRC count
 of r6 is the router's markers after its first pass, that of r7 and r8 after
 their tenth and that of r9 after its 43rd; none was the last. r9s is the
 sign-off run (slack from sign-off's timing, slow and fast corner; DRC count
@@ -103,5 +117,11 @@ routed base, stopped before detailed routing, on the flow's extraction with the
 scaled placement estimate on the nets that it makes or changes (hold from the
 flow's extraction at the fast corner, where sign-off reads +4.4 ps on the
 base). r18f is the ECO revision that r18 built, with sign-off's figures and the
-DRC count of the ECO router's last pass. For r7 to r9 the slack is the flow's after its
+DRC count of the ECO router's last pass. r19 is a new base from a build folder
+that started empty (``make final`` at e3bd781), with the flow's final report on
+its own constraints. r19t1 to r19t6 are trials of the ECO stage on r19's
+global-route database, timed on the placement estimate. r19e is r19 after the
+slew and capacitance round, with sign-off's figures. r19f is the ECO stage on
+r19e, routed, on the flow's extraction with the functional constraints, and
+r19f2 the sizing round on it. For r7 to r9 the slack is the flow's after its
 repair at the tree stage, since their global routing ran no repair.

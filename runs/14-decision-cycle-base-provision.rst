@@ -1,0 +1,156 @@
+Loopback ECO in the decision cycle, on a base that leaves room for it
+=====================================================================
+
+The requirements have the suppressed copy take its decision cycle like a drop.
+The mask-load form of release 1.1 (runs record Loopback ECO at the mask load)
+took no cycle, so the ECO's RTL, model, bench and documents went back to the
+decision-time form: the source VF stays in the mask, and consume_credit,
+push_copy and count_drop are held low in the cycle whose pick is the frame's
+source VF. The bench's loopback run now times that cycle against a drop's, with
+the source VF first, in the middle, last and alone in the group. On the
+mask-load patches it failed (``source first, suppressed: copy to VF 9 shown at
+edge e+12, expected e+13``).
+
+On the released base no form of that test within 150 gates met setup (r14f
+-581.7 ps, r17f -177.4 ps): consume_credit kept 55.5 ps of slack, and the
+frame's source VF registers sat 115 um from the mask registers, whose wire took
+160 ps (r16f4). Run r19 therefore lays out a new base with two provisions
+(specification, ECO provision), from the same RTL:
+
+- after global placement, ``place_loop_registers.tcl`` moves the eight
+  registers (desc_src[6:0], desc_lb) to the mask registers' centre, about 140
+  um from where global placement put them;
+- the flow's constraints time every path through consume_credit's decision gate
+  100 ps under the clock (``set_max_delay``), and sign-off times them at the
+  clock period.
+
+The same run also takes the shift mode's case analysis off scan_en, so that
+sign-off times its routed tree (design review, row B2).
+
+Base layout
+-----------
+
+``make final`` at commit e3bd781 built r19 in a build folder that started
+empty, with synthesis to global routing on 4 threads and detailed routing on
+10. Global placement put the eight registers 138 to 145 um from the mask
+registers' centre, and the hook moved them there::
+
+   place_loop_registers: u_pick.desc_src\[0\]$_DFFE_PP_ moved 137.5 um to (229.93, 94.11) um
+
+On r19's placement, timed with the functional constraints alone, paths through
+consume_credit kept 97.4 ps of slack where r16's kept 55.5 ps, and 126.9 ps
+after global routing. The flow's final report read a worst slack of +21.0 ps
+with its own constraints.
+
+Sign-off of the routed layout (``-D layout=base``) passed slack in both modes,
+now with scan_en timed in shift, but failed on slew::
+
+   FAIL  electrical   9 of 13 items passed, 533 s
+           fail slew/func/SS: 4 pins over; worst scan_out_buffer_5/A 0.3393 ns (at most 0.32), _72177_/B 0.3242 ns (at most 0.32)
+           fail slew/func/FF: 28 pins over; worst _74369_/A 0.3329 ns (at most 0.32), _74372_/A 0.3329 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 538 s
+
+The run was ended there. The first ECO round (``make eco1``, now with only the
+slew and capacitance repair, ``MCR_ECO_SKIP_TIMING=1``) repaired both nets,
+changed 29 cells and routed again, and its result (r19e) is the base revision's
+layout, which sign-off and the loopback ECO now take.
+
+Trials of the form at global routing
+------------------------------------
+
+Each trial ran ``eco_functional.tcl`` on r19's global-route database
+(``5_1_grt.odb``), stopped before detailed routing and timed on the placement
+estimate alone. Slack is the slow corner's setup WNS.
+
+=======  ===============================================================  =====  ========
+Run      Change                                                           Gates  WNS (ps)
+=======  ===============================================================  =====  ========
+r19t1    r16f5's test without the frame_src carriage, OA31 gates with     130    -121.7
+         CONTROL's enable, flop on the axil_clk leaf nearest the loop
+r19t2    a buffer takes the frame_src registers' base loads off their     141    -65.6
+         QN, and each qualifier gate gets its own last stage
+r19t3    strong drivers (INVx6, BUFx6f) on both polarities of frame_src,   148    -32.3
+         300 threshold swaps allowed
+r19t4    frame_src registers resized to SDFHx4, QN drives the decodes      141    -16.8
+r19t5    a copy of the bit tests for the consume gate alone                144    -9.0
+r19t6    repair_timing sizing on the failing paths (5 cells sized)        144    -9.3
+=======  ===============================================================  =====  ========
+
+In r19t1 the registers' SDFHx2 took 140.8 ps from clock to QN, because QN also
+drove the copy descriptor's wire to the copy queue, and the first stage of the
+test drove the three qualifier gates over 21 fF. The swaps gained nothing on
+the worst path, whose base cells past the consume gate are SLVT already, and
+sizing (r19t6) was dropped from the stage. r19t5 is the form that the stage
+builds.
+
+The ECO on r19e
+---------------
+
+``make eco-functional`` on r19e's routed layout (r19f)::
+
+   eco_functional: frame_src registers 13.4 um from the qualifier gates
+   eco_functional: CONTROL flop at (112.67, 87.34) um on mcr_axil_leaf_11, 2.4 um away
+   eco_functional: scan chain 15, 282 flops (was 281), new flop ahead of u_regs.request_toggle$_SDFFE_PP0P_
+   eco_functional: 144 gates and 1 flop added, 6 existing cells moved, 7 resized, 314 nets touched
+   eco_functional: placed, slow corner: setup WNS -1.6 ps, TNS -1.6 ps, hold WNS 24.4 ps, TNS 0.0 ps
+
+Detailed routing stopped on a pin without access point in the stage's session,
+as on r17f and r18f, and routed in a new one. On the flow's extraction the
+routed layout read -14.9 ps, from the desc_src[6] register through the test,
+the consume gate and the credit bank's read-ahead to decode_base[5]: the base
+cells past the consume gate (a BUFx2 of 74.6 ps and a NAND2x1 with a 109 ps
+slew) lost 13 ps against the placement estimate. The first attempt at this
+routing, on r19's layout before the slew round, was killed by the kernel for
+memory, because a sign-off run shared the machine with the router (28 GB).
+
+``make eco-functional-size`` then ran the ECO stage's repair with
+``MCR_ECO_SIZE_ONLY`` (r19f2): setup repair by sizing, with the functional
+constraints, and no buffers, clones, slew or hold repair, so that the ECO adds
+no cell. Its first two tries stopped with EST-0104 (inconsistent parasitics)
+after the threshold swaps had read the extraction again, so the sizing round
+leaves the swaps out. On the placement estimate it went from -14.9 ps to
++10.0 ps.
+
+Sign-off
+--------
+
+Base revision (r19e, ``signoff/ulysses_mcr.toml`` with ``--record``)::
+
+   PASS  electrical   13 of 13 items passed, 482 s
+   PASS  slack        36 of 36 items passed, 484 s
+   SIGNOFF PASS ulysses_mcr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+ECO revision (r19f2, ``signoff/ulysses_mcr_eco.toml`` with ``--record``)::
+
+   FAIL  slack        35 of 36 items passed, 149 s
+           fail setup/func/SS: -0.008707 ns (at least 0), u_pick.desc_src[4]$_DFFE_PP_/QN to u_credit_bank.decode_base[5]$_DFF_P_/D; 2 of 27376 endpoints miss, by 0.009003 ns in all
+   PASS  frozen       7 of 7 items passed, 162 s
+   SIGNOFF FAIL ulysses_mcr_eco (not signed off): 28 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+The project checks pass on both (``make signoff-own``, and for the ECO revision
+with ``check-frozen-parts``: 12 macros and 205,529 supply shapes unchanged).
+
+================================  ======================  ======================
+Figure (sign-off)                 Base (r19e)             ECO (r19f2)
+================================  ======================  ======================
+Setup, func, SS                   +20.6 ps                -8.7 ps
+Setup, shift, SS (scan_en)        +4,548.7 ps             +4,545.6 ps
+Setup, func, TT and FF            +163.7 and +207.6 ps    +163.3 and +206.6 ps
+Hold, FF                          +4.8 ps                 +4.5 ps
+Cells placed                      62,671                  62,816
+Cells added, moved, resized                               145, 7, 10
+Nets rerouted (frozen check)                              497
+Wire length                       698,034 um              701,912 um
+Power, workload                   99.92 mW                99.94 mW
+================================  ======================  ======================
+
+Against r18, the base's setup at SS rose from +11.0 to +20.6 ps and
+consume_credit's paths kept about twice the slack, while the shift mode's worst setup
+fell from 5.55 ns to 4.55 ns, now on scan_en's own paths.
+
+Not done in this run: the hand-off views of either revision, and a sizing
+round with a setup margin over the routing loss, which is the next step for the
+ECO's 8.7 ps. The runs were made one by one in the working checkout's build
+folder, not as one ``make signoff`` from a clean clone. Sign-off's frozen check
+held the grid only on M8 and M9 (``check-frozen-parts`` holds the rest), and
+the ECO bench's decision-cycle cases assume an always-ready sink.
