@@ -6,7 +6,7 @@ Ulysses-MCR is the receive multicast and broadcast replication engine of one 200
 
 ## Release 1.2
 
-Run r19 built both revisions in a build folder that started empty: `make final` at commit e3bd781 (synthesis to global routing on 4 threads, detailed routing on 10), then the targets that `make signoff` runs, one by one and some side by side, at the commits that the runs table names. The base layout is new: it places the frame's source VF registers beside the pick loop's mask and leaves consume_credit's paths 100 ps for the loopback ECO's gate (specification, ECO provision), so that the ECO now keeps the source VF's decision cycle, as the requirements describe.
+Run r19 built both revisions in a build folder that started empty: `make final` at commit e3bd781 (synthesis to global routing on 4 threads, detailed routing on 10), then the targets that `make signoff` runs, one by one and some side by side, with the scripts and settings of commit 2685b1b (`make eco1`, `make eco-functional`, `make eco-functional-size`, both sign-off runs with `--record`, and the project checks). Later commits change only documents, records and the Makefile's order of those targets. The base layout is new: it places the frame's source VF registers beside the pick loop's mask and leaves consume_credit's paths 100 ps for the loopback ECO's gate (specification, ECO provision), so that the ECO now keeps the source VF's decision cycle, as the requirements describe.
 
 | Revision | Sign-off command | Project checks | Signed off |
 |---|---|---|---|
