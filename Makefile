@@ -472,7 +472,9 @@ eco-functional:
 # the functional constraints (the flow's own hold consume_credit's paths 100 ps under the clock) and without
 # buffers, so that the ECO keeps within its 150 gates. Run r19f missed by 14.9 ps after routing on the flow's
 # extraction, behind weak base cells on the credit bank's read-ahead path.
-ECO_SIZE_SETTINGS = MCR_ECO_RESIZE=1 MCR_ECO_SIZE_ONLY=1 MCR_SDC=$(CURDIR)/constraints/func.sdc
+# The round sizes for 30 ps of setup margin, since routing and sign-off's extraction took about 19 ps from its
+# placed slack in r19f2 (+10.0 ps placed, -8.7 ps in sign-off, sized for the default margin of 5 ps).
+ECO_SIZE_SETTINGS = MCR_ECO_RESIZE=1 MCR_ECO_SIZE_ONLY=1 MCR_ECO_SETUP_MARGIN=30 MCR_SDC=$(CURDIR)/constraints/func.sdc
 .PHONY: eco-functional-size
 eco-functional-size:
 	$(call eco_round,eco_functional2,eco_functional,eco_route_drc.rpt,$(ECO_SIZE_SETTINGS))
