@@ -79,7 +79,7 @@ Findings
      - Three central qualifier nets (consume_credit, push_copy, count_drop)
        kept through synthesis, with the encoded VF index in the same cycle and
        slack left for a 7-bit compare.
-     - Runs r14f and r17f (the slack was not there, row B1), run r19f
+     - Runs r14f and r17f (the slack was not there, row B1), runs r19f and r19f4 (the ECO revision passes sign-off)
    * - R7
      - A clock trunk to the middle of the north band left sinks up to 490 um of
        route from the port, 420 to 465 ps at the slow corner.
@@ -246,14 +246,14 @@ Findings
      - minor
      - The present form reads the frame's registers and the mask, not the
        lookahead entries.
-     - sign-off's equiv on the ECO revision (run r19f)
+     - sign-off's equiv on the ECO revision (run r19f4)
    * - L7
      - The plan of the layout form counted 81 AO21 gates on the mask
        registers' D inputs. The base has 82, one with the load leg on the
        other input, besides 13 OA21 and one OAI21.
      - minor
      - The present form leaves the mask registers' D logic as it is.
-     - sign-off's equiv on the ECO revision (run r19f)
+     - sign-off's equiv on the ECO revision (run r19f4)
    * - B1
      - The released base (r16 to r18) left consume_credit 55.5 ps of slack
        at the slow corner and placed the frame's source VF registers 115 um
@@ -265,7 +265,7 @@ Findings
        registers beside the mask registers, and its flow times paths through
        consume_credit's decision gate 100 ps under the clock (specification,
        ECO provision).
-     - runs r19 and r19f
+     - runs r19, r19f and r19f4
    * - B2
      - The shift constraints held scan_en at 1, so the timer disabled every
        check from the port, and the routed scan_en tree to about 12,600 SE

@@ -4,26 +4,20 @@ Ulysses-MCR integration guide
 Ulysses-MCR is one flat ASAP7 block with 12 SRAM macros, and the chip holds two
 instances of it, one for each 200 Gb/s port. This guide is for you if you place
 those instances, route to them and time them at the top. Release 1.2's base
-revision is run r19e, a new layout of the same RTL (section Revisions). Its
-sign-off figures are given in section Revisions and in the port table's scan_en
-row. Every other figure comes from run r16, the base of releases 1.0 and 1.1,
-and shows the size of each margin rather than r19e's exact value; the views
-of r19e were not built. The ports and registers themselves are given in the
-Ulysses-MCR interface document.
+revision is run r19e, a new layout of the same RTL (section Revisions), and
+every figure in this guide is r19e's unless it names another run. The ports
+and registers themselves are given in the Ulysses-MCR interface document.
 
 Views
 -----
 
 ``make views`` writes the views of one routed revision into
 ``build/views/REVISION``. ``VIEWS_RESULTS`` names the routed results (the base
-variant's by default) and ``VIEWS_REVISION`` the folder. The r16 views were
-made with ``VIEWS_RESULTS`` on r16's routed results and ``VIEWS_REVISION=r16``.
-For release 1.1, run r18 built ``build/views/base`` and ``build/views/eco``
-with ``make views`` and ``make views-check`` for each revision (the two halves
-of ``make views-all``) and read each back against its own sign-off run: both
-pass at SS, TT and FF. The base views' differences from sign-off equal r16's,
-and the ECO views' lie within 0.2 ps of them (input setup +42.1 ps at SS,
-median over the ports).
+variant's by default) and ``VIEWS_REVISION`` the folder. For release 1.2,
+run r19 built ``build/views/base`` from r19e and ``build/views/eco`` from the
+ECO revision with ``make views`` and ``make views-check`` for each revision
+(the two halves of ``make views-all``), and read each back against its own
+sign-off run. Both pass at SS, TT and FF.
 
 ==================================  ===============================================
 File                                Content
@@ -43,8 +37,8 @@ sdc/func.sdc, sdc/shift.sdc         the block's constraints of each mode, with t
 Each Liberty file was written in an OpenROAD session of its own with only that
 corner's cells loaded, from the functional constraints without
 ``set_driving_cell``. A driving cell on the clock port would otherwise enter
-every arc. For r16 the parasitics are sign-off's own extraction of the same
-database. For a database that sign-off has not read, the target extracts with
+every arc. For r19's views the parasitics are sign-off's own extraction of the
+same database. For a database that sign-off has not read, the target extracts with
 the platform's rules instead, which are one set for all three corners.
 
 ``make views-check`` reads the abstract and each Liberty file back into
@@ -89,8 +83,8 @@ insertion delay of that clock (section Clocks). An input must arrive within its
 budget after that edge and must not change before it (every minimum is 0). An
 output changes no earlier than that edge and is stable at its pin the budget
 ahead of the next one, so your capturing path may take the whole budget. The
-right-hand columns give the block's worst slack at its ports in sign-off of
-r16, setup at the slow corner and hold at the fast corner.
+right-hand columns give the block's worst slack at its ports in sign-off,
+setup at the slow corner and hold at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -106,45 +100,45 @@ r16, setup at the slow corner and hold at the fast corner.
      - core_clk
      - 400
      - 543
-     - 93.0 / 377.0
-     - 14.1 / 52.6
+     - 95.7 / 382.9
+     - 14.0 / 49.2
    * - m_axis_* (egress)
      - core_clk
      - 450
      - 493
-     - 69.0 / 268.1
-     - 27.4 / 41.2
+     - 70.7 / 278.7
+     - 19.4 / 45.9
    * - cr_* (credit return)
      - core_clk
      - 500
      - 443
-     - 154.5 / 267.2
-     - 18.1 / 57.0
+     - 204.9 / 271.9
+     - 18.7 / 54.1
    * - s_axil_* (registers)
      - axil_clk
      - 750
      - 1,136
-     - 767.4 / 901.7
-     - 11.1 / 44.3
+     - 756.5 / 884.0
+     - 16.8 / 42.3
    * - core_rst_n
      - core_clk
      - 400
      - 543
-     - 318.4
-     - 23.2
+     - 300.5
+     - 38.5
    * - axil_rst_n
      - axil_clk
      - 400
      - 1,486
-     - 1,273.9
-     - 19.5
+     - 1,277.0
+     - 18.9
    * - scan_in[14:0], scan_out[14:0]
      - core_clk
      - 400 in, 450 out
      - 543 / 493
-     - 232.0 / 105.7
-     - 4.4 / 78.8
-   * - scan_en (shift mode, r19e)
+     - 243.8 / 91.7
+     - 8.6 / 62.8
+   * - scan_en (shift mode)
      - core_clk at 10 ns
      - 4,000
      - 6,000
@@ -160,7 +154,8 @@ r16, setup at the slow corner and hold at the fast corner.
 Sign-off drove every input with a BUFx4_ASAP7_75t_L and loaded every output
 with 5 fF, so your drivers should be at least that strong and your loads no
 larger. The input setup and hold figures are those of the worst endpoint whose
-worst path starts at the port. In the functional mode scan_en is held at 0,
+worst path starts at the port. The ECO revision's figures lie within 2.5 ps of
+these (m_axis_ input hold 17.9 ps at the fast corner). In the functional mode scan_en is held at 0,
 and in the shift mode every port has a budget of 4,000 ps of the 10 ns period.
 The scan_en row is timed in the shift mode, from the port to the SE pin of
 every scan flop and clock gate. Its setup figure is the shift mode's worst
@@ -174,38 +169,46 @@ Both clocks enter at the south-west corner. axil_clk is core_clk divided by
 two at the top, and the block expects the two rising edges to arrive together
 at its clock pins. The paths between the two clocks are timed as ordinary
 paths, without synchronizers, so the skew between the two pins is limited by
-their worst crossing slacks in sign-off of r16:
+their worst crossing slacks. They come from the session that wrote each
+corner's Liberty file (``make views``), with sign-off's derates and parasitics
+but no driver on the clock ports. Sign-off lists only some of these paths among
+its worst, and reads those 0.8 to 2.3 ps lower (core to axil hold 14.7 ps at
+the fast corner), because it drives the clock ports with a BUFx4. In the ECO
+revision the CONTROL flop's paths into the credit bank are the worst axil to
+core setup paths at TT and FF (292.2 and 401.0 ps), and axil to core hold at the
+fast corner reads 11.3 ps; its other figures lie within 7 ps of the base's.
 
 =======  =================  ================  =================  ================
 Corner   axil to core,      axil to core,     core to axil,      core to axil,
          setup (ps)         hold (ps)         setup (ps)         hold (ps)
 =======  =================  ================  =================  ================
-SS       54.0               92.5              172.1              42.6
-TT       294.0              50.1              379.7              26.5
-FF       420.7              19.9              485.9              16.5
+SS       59.5               86.6              202.9              38.0
+TT       298.5              44.5              379.8              25.4
+FF       425.3              12.7              476.0              15.8
 =======  =================  ================  =================  ================
 
 A late axil_clk eats into the axil-to-core setup and the core-to-axil hold, and
 an early one into the other two. axil_clk must therefore arrive at its pin no
-more than 16.5 ps after core_clk (fast corner, the hold path from
-``u_regs.core_result[105]`` to ``u_regs.g_data[3].word[9]``) and no more than
-19.9 ps before it (fast corner, the hold path into the drop counter macro).
-Both bounds come from hold at the fast corner, so match the divider's
-clock-to-output in your axil_clk tree at that corner. These figures are
-sign-off's, from the registers' and macros' endpoints and from the setup report
-for the clock gates.
+more than 13.3 ps after core_clk (fast corner, the hold path from
+``u_drop_count.drop_rd_value[58]`` to ``u_regs.drop_high[26]``) and no more
+than 8.8 ps before it (fast corner, the hold path from
+``u_regs.g_data[2].word[17]`` into the group table macro's write data, 11.3 ps
+in the ECO revision). Each bound is the lower of the two revisions' figures
+less 2.5 ps for the difference from sign-off, so it holds for both. Both come
+from hold at the fast corner, so match the divider's clock-to-output in your
+axil_clk tree at that corner.
 
-Balance your clock tree to the block's mean insertion delay (r16), which is
-also the point from which the port budgets count. The latest sink lies 28 to
-42 ps later on core_clk and 22 to 36 ps later on axil_clk.
+Balance your clock tree to the block's mean insertion delay, which is also the
+point from which the port budgets count. The latest sink lies 30 to 44 ps
+later on core_clk and 21 to 31 ps later on axil_clk.
 
 =======  ====================  ====================  ===================  ===================
 Corner   core_clk mean (ps)    axil_clk mean (ps)    core_clk latest      axil_clk latest
                                                      (ps)                 (ps)
 =======  ====================  ====================  ===================  ===================
-SS       263.3                 265.2                 304.9                301.2
-TT       211.0                 207.8                 243.9                234.6
-FF       183.7                 177.7                 211.7                199.4
+SS       263.3                 262.5                 307.1                293.2
+TT       211.1                 206.1                 245.8                230.4
+FF       183.9                 176.4                 214.1                197.3
 =======  ====================  ====================  ===================  ===================
 
 The mean figures are sign-off's reference arrivals and the views' own
@@ -215,8 +218,8 @@ macros' clock pins.
 
 For scan shift you drive the same undivided 100 MHz clock on both clock pins,
 with the divider bypassed, and scan_en high. Setup then has more than 4.5 ns of
-slack (sign-off of r19e, slow corner, on scan_en's own paths), and only the hold bounds apply: axil_clk at most
-16.5 ps after core_clk and at most 19.9 ps before it.
+slack (slow corner, on scan_en's own paths), and only the hold bounds apply:
+axil_clk at most 13.3 ps after core_clk and at most 8.8 ps before it.
 
 Timing from the views
 ---------------------
@@ -229,29 +232,28 @@ the block's clock pins with no latency of your own for the block.
 The models carry no on-chip variation of the block's inside, because
 ``write_timing_model`` sets the derates aside. With 5% derates at the top, the
 read-back check gives these differences from sign-off's flat figures (views
-minus sign-off, median over the ports of each kind, r16 views against r16
-sign-off):
+minus sign-off, median over the ports of each kind):
 
 =======  ===============  ==============  ================  ===============
 Corner   Input setup      Input hold      Output setup      Output hold
 =======  ===============  ==============  ================  ===============
-SS       +42.3 ps         +41.8 ps        -30.5 ps          +6.6 ps
-TT       +32.8 ps         +32.5 ps        -22.9 ps          +3.5 ps
-FF       +27.6 ps         +27.7 ps        -18.5 ps          +1.5 ps
+SS       +42.3 ps         +41.9 ps        -30.7 ps          +6.4 ps
+TT       +32.6 ps         +32.4 ps        -22.9 ps          +3.5 ps
+FF       +27.5 ps         +27.6 ps        -18.6 ps          +1.8 ps
 =======  ===============  ==============  ================  ===============
 
 The inputs read better from the views than in sign-off by about a sixth of the
 insertion delay, because the derates on the block's clock tree, on its input
 logic and on the reference register are missing. Keep that much margin at the
-block's inputs at each corner. At the fast corner the views show 29.9 ps of
-hold at the inputs where sign-off has 4.4 ps, so keep at least that difference
+block's inputs at each corner. At the fast corner the views show 33.8 ps of
+hold at the inputs where sign-off has 8.6 ps, so keep at least that difference
 in hand when you repair hold at the top. The outputs read worse for setup,
-which is safe. For hold they read up to 10 ps better at the slow corner and up
-to 3 ps better at the fast corner, because each output arc is the latest
+which is safe. For hold they read up to 11 ps better at the slow corner and up
+to 4 ps better at the fast corner, because each output arc is the latest
 clock-to-output.
 
 The views do not model the block's internal paths (in sign-off they meet setup
-with 11.0 ps to spare at the slow corner), crosstalk, the on-chip variation and
+with 20.6 ps to spare at the slow corner), crosstalk, the on-chip variation and
 reconvergence credit of the block's clock tree, the effect of your input slew
 on the block's first stage (the input checks are single values), the earliest
 clock-to-output (each output arc is the latest), the shift mode or power.
@@ -297,11 +299,10 @@ Chains   Clock       Flops each              Inverting
 15       axil_clk    281                     yes
 =======  ==========  ======================  ======================
 
-These lengths are from the project's scan check on r16, and r17 and r18 have
-the same layout. A full load takes 820 shift cycles. In the ECO revision the
+These lengths are from the project's scan check. A full load takes 820 shift cycles. In the ECO revision the
 CONTROL flop joins chain 15 ahead of ``axil_rst_n_port``, so that chain holds
 282 flops and, since the new SDFHx4 inverts too, no longer inverts. The other
-chains are unchanged (project scan check on r18f).
+chains are unchanged (project scan check on r19f4).
 
 Power
 -----
@@ -323,7 +324,7 @@ Your grid must feed every one of the 24 M9 straps of each rail, at the block's
 across the north and south edges. The block's M8 straps are joined to its M9
 straps inside the block and need no feed of their own.
 
-Sign-off of r16 measured a static drop of 1.78% on VDD (12.5 mV) and 1.84% on
+Sign-off measured a static drop of 1.78% on VDD (12.5 mV) and 1.84% on
 VSS (12.9 mV) at the typical corner's 0.7 V. That figure assumes an ideal
 supply at each of the 24 M9 straps of each rail, with each 256x128 macro
 counted at 4 mW and each smaller macro at 1.5 mW. Of the 3% per rail that the
@@ -340,13 +341,12 @@ Release 1.2 holds two revisions of the block, both built by run r19.
 ==========  ==========================================  ======================
 Revision    Content                                     Views
 ==========  ==========================================  ======================
-base        r19e, a new layout of the same RTL that     not built
-            leaves the loopback ECO room on its
-            decision; signed off
-ECO         r19f2, the base layout with CONTROL bit 0   not built
-            (LOOPBACK_SUPPRESS) added by the loopback
-            ECO; not signed off (setup -8.7 ps at the
-            slow corner)
+base        r19e, a new layout of the same RTL that     ``build/views/base``,
+            leaves the loopback ECO room on its         read back at SS, TT
+            decision; signed off                        and FF
+ECO         r19f4, the base layout with CONTROL bit 0   ``build/views/eco``,
+            (LOOPBACK_SUPPRESS) added by the loopback   read back at SS, TT
+            ECO; signed off                             and FF
 ==========  ==========================================  ======================
 
 ID and CONFIG read the same in both revisions. To tell them apart, software
@@ -362,23 +362,23 @@ software sets it (interface document, section Loopback suppression).
 
 The ECO revision has the base's outline, pins, pin order, power grid, macros and
 clock tree, with the CONTROL flop as one more axil_clk sink. It resizes the
-seven source VF registers and a few cells of the credit bank, and moves seven
-cells a few sites, the registers on their own clock leaves. Sign-off figures of
-both revisions:
+seven source VF registers, two mask registers and 25 gates and buffers on its
+slowest paths, most of them to SLVT, and moves eight cells a few
+sites, the registers on their own clock leaves. Sign-off figures of both
+revisions:
 
 ===================================  ==================  ==================
-Figure (sign-off, slow corner        Base (r19e)         ECO (r19f2)
+Figure (sign-off, slow corner        Base (r19e)         ECO (r19f4)
 unless stated)
 ===================================  ==================  ==================
-Setup, func                          +20.6 ps            -8.7 ps
+Setup, func                          +20.6 ps            +4.0 ps
 Setup, shift (scan_en)               +4,548.7 ps         +4,545.6 ps
-Hold, fast corner                    +4.8 ps             +4.5 ps
+Hold, fast corner                    +4.8 ps             +4.6 ps
 Mean insertion, core_clk / axil_clk  263.3 / 262.5 ps    263.9 / 262.7 ps
 Port skew                            35.0 ps             35.6 ps
 Static drop, worst rail              1.84%               1.84%
 Scan chain 15                        281 flops           282 flops
 ===================================  ==================  ==================
 
-The ECO revision misses setup by 8.7 ps on two paths from the source VF
-registers through the loopback test into the credit bank's read-ahead, and is
-therefore not signed off. Every other sign-off check of it passes.
+The ECO revision's worst setup path runs from the source VF registers through
+the loopback test into the credit bank's read-ahead.

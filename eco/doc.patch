@@ -244,5 +244,5 @@
 +register file's gates need. The seven resized registers, the cells that the
 +legalizer moves to fit them, and any threshold swaps on failing paths count
 +against the 300 existing cells that may change. A second round on the routed
-+layout sizes cells up on any setup path that still misses, without adding a
-+cell, and counts against the same 300.
++layout sizes cells up or swaps them to SLVT on every setup path with less than
++30 ps of slack, without adding a cell, and counts against the same 300.

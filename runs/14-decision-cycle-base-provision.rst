@@ -109,7 +109,26 @@ constraints, and no buffers, clones, slew or hold repair, so that the ECO adds
 no cell. Its first two tries stopped with EST-0104 (inconsistent parasitics)
 after the threshold swaps had read the extraction again, so the sizing round
 leaves the swaps out. On the placement estimate it went from -14.9 ps to
-+10.0 ps.
++10.0 ps, and sign-off read -8.7 ps (below), so routing and extraction took
+18.7 ps of it.
+
+Sizing round with a setup margin
+--------------------------------
+
+The round now sizes for 30 ps of setup margin (``MCR_ECO_SETUP_MARGIN=30``
+in ``ECO_SIZE_SETTINGS``, commit 53a291c), about the loss of r19f2 with 10 ps
+in hand. ``make eco-functional-size`` on r19f (r19f4)::
+
+   [INFO RSZ-0051] Resized 30 instances: 4 up, 0 up match, 0 down, 26 VT
+   eco: 30 cells new, resized or moved; 0 nets lose their wires, 174 signal nets have none (85 at the start)
+   eco: placed, slow corner: setup WNS 30.6 ps, TNS 0.0 ps, hold WNS 26.8 ps, TNS 0.0 ps
+
+Detailed routing finished in the stage's own session with no marker, and the
+flow's final report read +4.0 ps, so routing took 26.6 ps this time, against
+18.7 ps in r19f2; the difference was not analysed. The worst path
+runs from desc_src[5] through the test into decode_base[5]. A first try of the
+same settings outside the Makefile (r19f3) stopped in detailed routing at the
+end of a session and left no result.
 
 Sign-off
 --------
@@ -120,37 +139,58 @@ Base revision (r19e, ``signoff/ulysses_mcr.toml`` with ``--record``)::
    PASS  slack        36 of 36 items passed, 484 s
    SIGNOFF PASS ulysses_mcr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-ECO revision (r19f2, ``signoff/ulysses_mcr_eco.toml`` with ``--record``)::
+ECO revision, r19f2 (``signoff/ulysses_mcr_eco.toml`` with ``--record``)::
 
    FAIL  slack        35 of 36 items passed, 149 s
            fail setup/func/SS: -0.008707 ns (at least 0), u_pick.desc_src[4]$_DFFE_PP_/QN to u_credit_bank.decode_base[5]$_DFF_P_/D; 2 of 27376 endpoints miss, by 0.009003 ns in all
    PASS  frozen       7 of 7 items passed, 162 s
    SIGNOFF FAIL ulysses_mcr_eco (not signed off): 28 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults, record
 
-The project checks pass on both (``make signoff-own``, and for the ECO revision
-with ``check-frozen-parts``: 12 macros and 205,529 supply shapes unchanged).
+ECO revision, r19f4. The first run failed only on the setup row that r19f2
+had left in ``signoff/pending``::
 
-================================  ======================  ======================
-Figure (sign-off)                 Base (r19e)             ECO (r19f2)
-================================  ======================  ======================
-Setup, func, SS                   +20.6 ps                -8.7 ps
-Setup, shift, SS (scan_en)        +4,548.7 ps             +4,545.6 ps
-Setup, func, TT and FF            +163.7 and +207.6 ps    +163.3 and +206.6 ps
-Hold, FF                          +4.8 ps                 +4.5 ps
-Cells placed                      62,671                  62,816
-Cells added, moved, resized                               145, 7, 10
-Nets rerouted (frozen check)                              497
-Wire length                       698,034 um              701,912 um
-Power, workload                   99.92 mW                99.94 mW
-================================  ======================  ======================
+   FAIL  slack        36 of 37 items passed, 663 s
+           fail pending/*: nothing fails under the pending row ulysses_mcr_eco:slack: remove the row
+
+With the row removed, the second run (``--record``) passed::
+
+   PASS  slack        36 of 36 items passed, 317 s
+   PASS  frozen       7 of 7 items passed, 160 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS ulysses_mcr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The project checks pass on r19e, r19f2 and r19f4 (``make signoff-own``, and for
+the ECO revision with ``check-frozen-parts``: 12 macros and 205,529 supply
+shapes unchanged). On r19f4, chain 15 holds 282 flops and does not invert,
+SLVT is 8.21% (5,158 of 62,816 cells), and the clock check reads core_clk
+309.7 ps with 64.8 ps of skew and axil_clk 293.3 ps with 28.5 ps at the slow
+corner.
+
+================================  ====================  ====================  ====================
+Figure (sign-off)                 Base (r19e)           ECO (r19f2)           ECO (r19f4)
+================================  ====================  ====================  ====================
+Setup, func, SS                   +20.6 ps              -8.7 ps               +4.0 ps
+Setup, shift, SS (scan_en)        +4,548.7 ps           +4,545.6 ps           +4,545.6 ps
+Setup, func, TT and FF            +163.7, +207.6 ps     +163.3, +206.6 ps     +163.2, +207.1 ps
+Hold, FF                          +4.8 ps               +4.5 ps               +4.6 ps
+Cells placed                      62,671                62,816                62,816
+Cells added, moved, resized                             145, 7, 10            145, 8, 34
+Nets rerouted (frozen check)                            497                   565
+Wire length                       698,034 um            701,912 um            701,897 um
+Power, workload                   99.92 mW              99.94 mW              99.94 mW
+================================  ====================  ====================  ====================
 
 Against r18, the base's setup at SS rose from +11.0 to +20.6 ps and
 consume_credit's paths kept about twice the slack, while the shift mode's worst setup
 fell from 5.55 ns to 4.55 ns, now on scan_en's own paths.
 
-Not done in this run: the hand-off views of either revision, and a sizing
-round with a setup margin over the routing loss, which is the next step for the
-ECO's 8.7 ps. The runs were made one by one in the working checkout's build
-folder, not as one ``make signoff`` from a clean clone. Sign-off's frozen check
+r19f4's 34 resized cells are the seven source VF registers (SDFHx4, three of
+them SLVT), two mask registers and 25 gates and buffers (four sized up, the
+rest swapped to SLVT). The hand-off views of r19e and r19f4 were built with
+``make views`` and read back with ``make views-check`` against each revision's
+sign-off run: both pass at SS, TT and FF, with the base's median differences
+from sign-off +42.3 ps (input setup) and -30.7 ps (output setup) at SS. The
+runs were made one by one in the working checkout's build folder, not as one
+``make signoff`` from a clean clone. Sign-off's frozen check
 held the grid only on M8 and M9 (``check-frozen-parts`` holds the rest), and
 the ECO bench's decision-cycle cases assume an always-ready sink.

@@ -6,26 +6,26 @@ Ulysses-MCR is the receive multicast and broadcast replication engine of one 200
 
 ## Release 1.2
 
-Run r19 built both revisions in a build folder that started empty: `make final` at commit e3bd781 (synthesis to global routing on 4 threads, detailed routing on 10), then the targets that `make signoff` runs, one by one and some side by side, with the scripts and settings of commit 2685b1b (`make eco1`, `make eco-functional`, `make eco-functional-size`, both sign-off runs with `--record`, and the project checks). Later commits change only documents, records and the Makefile's order of those targets. The base layout is new: it places the frame's source VF registers beside the pick loop's mask and leaves consume_credit's paths 100 ps for the loopback ECO's gate (specification, ECO provision), so that the ECO now keeps the source VF's decision cycle, as the requirements describe.
+Run r19 built both revisions in a build folder that started empty: `make final` at commit e3bd781 (synthesis to global routing on 4 threads, detailed routing on 10), then the targets that `make signoff` runs, one by one and some side by side, with the scripts and settings of commit 2685b1b (`make eco1`, `make eco-functional`, the base's sign-off run with `--record`, and the project checks). The ECO revision's sizing round (`make eco-functional-size`, r19f4), its sign-off run with `--record`, its project checks and both revisions' views ran with the settings of commit 53a291c, which sizes for 30 ps of setup margin. Later commits change only documents and records. The base layout is new: it places the frame's source VF registers beside the pick loop's mask and leaves consume_credit's paths 100 ps for the loopback ECO's gate (specification, ECO provision), so that the ECO now keeps the source VF's decision cycle, as the requirements describe.
 
 | Revision | Sign-off command | Project checks | Signed off |
 |---|---|---|---|
 | Base (r19e) | SIGNOFF PASS, 28 checks passed | PASS | yes |
-| ECO (r19f2) | SIGNOFF FAIL on setup alone (28 checks passed); listed in `signoff/pending` | PASS | no (setup -8.7 ps) |
+| ECO (r19f4) | SIGNOFF PASS, 29 checks passed | PASS | yes |
 
-The base revision is r19's routed layout after one ECO round that repairs slew and capacitance only (`make eco1`, 29 cells changed), because the routed layout had 4 pins over the slew limit at the slow corner and 28 at the fast one. The ECO revision is the loopback stage on that layout (r19f), followed by a round that sizes cells up on its remaining setup misses without adding any (r19f2), since r19f missed setup by 14.9 ps on the flow's extraction. The shift mode now times scan_en, whose worst path (4,548.7 ps of slack at SS) is the mode's worst. The hand-off views were not built in r19.
+The base revision is r19's routed layout after one ECO round that repairs slew and capacitance only (`make eco1`, 29 cells changed), because the routed layout had 4 pins over the slew limit at the slow corner and 28 at the fast one. The ECO revision is the loopback stage on that layout (r19f), followed by a round that sizes cells up on its paths with less than 30 ps of setup slack without adding any (r19f4), since r19f missed setup by 14.9 ps on the flow's extraction. The shift mode now times scan_en, whose worst path (4,548.7 ps of slack at SS) is the mode's worst. The hand-off views of both revisions are built and read back against their sign-off runs (`make views-all`).
 
 The stages of the earlier ECO form, which cleared the source VF's bit at the mask load, stay in the tree outside the build: `flow/scripts/mask_load.tcl` runs with `flow/scripts/eco_functional.tcl` at commit 260526c.
 
 ## Targets and results
 
-Base figures come from run r19e's sign-off and project checks, ECO figures from r19f2's; `runs/signoff.csv` holds both revisions' sign-off figures. Earlier runs and their commits are in the runs table.
+Base figures come from run r19e's sign-off and project checks, ECO figures from r19f4's; `runs/signoff.csv` holds both revisions' sign-off figures. Earlier runs and their commits are in the runs table.
 
-| Target | Specification | Base (r19e) | ECO (r19f2) |
+| Target | Specification | Base (r19e) | ECO (r19f4) |
 |---|---|---|---|
-| Setup, slow corner (SS 0.63 V 100 C) | no violation at 943 ps | +20.6 ps (func), u_credit_bank.port_vf[3] to decode_base[2]; TT +163.7 ps, FF +207.6 ps; shift mode +4,548.7 ps, from scan_en | -8.7 ps (func), u_pick.desc_src[4] through the loopback test to u_credit_bank.decode_base[5], 2 of 27,376 endpoints (`signoff/pending`); TT +163.3 ps, FF +206.6 ps; shift mode +4,545.6 ps, from scan_en |
-| Hold | no violation | +4.8 ps at the fast corner (func and shift), +15.0 ps at TT, +20.7 ps at SS | +4.5 ps at the fast corner, +15.4 ps at TT, +20.9 ps at SS |
-| The change | one flop and at most 150 gates; at most 300 existing cells moved or resized; macros, clock tree and power grid frozen | | 144 gates and one flop (145 cells added), 7 moved, 10 resized, 0 removed (17 of the 300), 497 nets rerouted; frozen check passes (clock tree with the CONTROL flop as its one exception, pins, pin order, outline, M8 and M9), and `check-frozen-parts` finds the 12 macros and 205,529 supply shapes unchanged |
+| Setup, slow corner (SS 0.63 V 100 C) | no violation at 943 ps | +20.6 ps (func), u_credit_bank.port_vf[3] to decode_base[2]; TT +163.7 ps, FF +207.6 ps; shift mode +4,548.7 ps, from scan_en | +4.0 ps (func), u_pick.desc_src[5] through the loopback test to u_credit_bank.decode_base[5]; TT +163.2 ps, FF +207.1 ps; shift mode +4,545.6 ps, from scan_en |
+| Hold | no violation | +4.8 ps at the fast corner (func and shift), +15.0 ps at TT, +20.7 ps at SS | +4.6 ps at the fast corner (func and shift), +15.4 ps at TT, +20.9 ps at SS |
+| The change | one flop and at most 150 gates; at most 300 existing cells moved or resized; macros, clock tree and power grid frozen | | 144 gates and one flop (145 cells added), 8 moved, 34 resized, 0 removed (42 of the 300), 565 nets rerouted; frozen check passes (clock tree with the CONTROL flop as its one exception, pins, pin order, outline, M8 and M9), and `check-frozen-parts` finds the 12 macros and 205,529 supply shapes unchanged |
 | Function | matches the reference model cycle for cycle | bench 16 of 16 on the RTL, both netlists pass gate-level simulation | patched bench 16 of 16, including the decision-cycle cases, gate-level simulation on the patched synthesis and the ECO netlist, and equivalence with the patched synthesis pass |
 | Copy decisions | 1.0 per cycle | 1.000 (bench, workload) | 1.000 |
 | Staging write | 200 Gb/s | 334.3 Gb/s (bench, workload) | 334.3 Gb/s |
@@ -34,8 +34,8 @@ Base figures come from run r19e's sign-off and project checks, ECO figures from 
 | Cells | about 48,000 (sign-off allows 72,000 after synthesis) | 56,477 after synthesis, 62,671 placed with the tree, repair and hold cells | 57,576 in the patched synthesis, 62,816 placed |
 | Starting utilization | 54% | 54.23% of the core in cells and macros (`make check-cells`) | the base floorplan |
 | Outline | 2:1, east-west; die at most 43,148 um2 | die 293.76 x 146.88 um (43,147.5 um2), 2.000 to 1; core 285.12 x 142.56 um | unchanged (frozen) |
-| SLVT share | at most 28% of cells | 7.98%, 5,003 of 62,671 cells | 8.18%, 5,137 of 62,816 cells |
-| Clock insertion delay and skew | at most 350 ps and 80 ps | core_clk 307.1 ps and 62.2 ps, axil_clk 293.2 ps and 28.5 ps at the slow corner, macro clock pins included; every mode and corner passes; clock slew at most 73.0 ps | core_clk 309.7 ps and 64.9 ps, axil_clk 293.3 ps and 28.5 ps at the slow corner; every mode and corner passes; clock slew at most 75.3 ps |
+| SLVT share | at most 28% of cells | 7.98%, 5,003 of 62,671 cells | 8.21%, 5,158 of 62,816 cells |
+| Clock insertion delay and skew | at most 350 ps and 80 ps | core_clk 307.1 ps and 62.2 ps, axil_clk 293.2 ps and 28.5 ps at the slow corner, macro clock pins included; every mode and corner passes; clock slew at most 73.0 ps | core_clk 309.7 ps and 64.8 ps, axil_clk 293.3 ps and 28.5 ps at the slow corner; every mode and corner passes; clock slew at most 75.3 ps |
 | Port skew | sign-off limits | 35.0 ps at the slow corner (at most 47.15) | 35.6 ps |
 | Static IR drop | at most 3% per rail | 1.84% on the worst rail | 1.84% on the worst rail |
 | Slew, capacitance, fanout | Liberty and SDC limits | pass | pass |
@@ -48,21 +48,19 @@ NUM_VF was set to 96 after the first synthesis: it is the value in the allowed r
 
 ## Status
 
-Closed: the specification, interface and design review, the reference model, the RTL of every unit, the testbench with twelve runs that passes on the RTL and on both netlists, mutants and coverage, constraints for the func and shift modes, the flow from synthesis to GDS (scan swap and stitching, the planned clock tree with the chains relinked leaf by leaf, timing repair at both corners after the tree and after global routing, routing, fill and the GDS), the base revision's sign-off (SIGNOFF PASS in r19e), the ECO's specification, patches, stage and sign-off configuration, the hand-off view scripts (`make views-all`) and the integration guide.
+Closed: the specification, interface and design review, the reference model, the RTL of every unit, the testbench with twelve runs that passes on the RTL and on both netlists, mutants and coverage, constraints for the func and shift modes, the flow from synthesis to GDS (scan swap and stitching, the planned clock tree with the chains relinked leaf by leaf, timing repair at both corners after the tree and after global routing, routing, fill and the GDS), the base revision's sign-off (SIGNOFF PASS in r19e), the ECO's specification, patches, stage, sign-off configuration and sign-off (SIGNOFF PASS in r19f4), both revisions' hand-off views (`make views-all`) and the integration guide.
 
 The RTL was frozen at commit d927f60 and changed twice since, each time for a reason from the flow's reports. Commit a78f306 lets the egress pointers and counts form both next values, since m_axis_tready chose the pop ahead of the count adders (r10 to r13). Commit 8fbb1a0 reads the credit bank's returned credit a cycle ahead of its add and forwards a take or an add on the same credit in the cycle between, since r14's setup miss ran through the 96-way read, the add and the fan-out in one cycle (runs record Credit-bank gap between global and detailed routing). The credit bank's change is proved against the bank of a78f306 (`make prove-credit-bank`, unbounded, at four VFs) and was read once before it was built (design review, rows C1 to C4).
 
 Open:
 
-- The ECO revision is not signed off: setup misses by 8.7 ps at the slow corner (r19f2), on 2 of 27,376 endpoints, from the frame's source VF register through the loopback test and the consume gate into the credit bank's read-ahead (`signoff/pending`). Every other check of its sign-off passes, and its project checks pass. The form keeps the source VF's decision cycle, as the requirements describe, on a new base that leaves the test room (design review, rows B1 and L1). It read -1.6 ps placed and -14.9 ps routed (r19f), because the routed wires of the base cells past the consume gate are slower than the stage's estimate, and a sizing round without new cells recovered 6.2 ps (r19f2). A sizing round with a setup margin over that loss was not run in this release. On the earlier base the decision-cycle forms missed by 581.7 ps (r14f) and 177.4 ps (r17f).
 - Not tested in the ECO revision: a CONTROL write while a frame stalls in the loop on a full copy queue, a register reset while a frame is in the loop (design review, rows L4 and L5), and sink backpressure in the bench's decision-cycle cases, which assume one-beat copies and an always-ready sink. That bench case's edges were set from the base pipeline's latency, so a change of that latency would also fail it.
 - The resets run checks that DROP_HI reads 0 after a register reset, but no counter there passes 2^32, so a reset that kept the snapshot would pass too. The limits run preloads a counter near 2^32 for the DROP_LO check at or above NUM_VF, and the same preload would serve the resets run.
-- CI takes 35 to 37 minutes on this machine, against its aim of 20 (section CI run time). Global placement in the flow through placement is 41% of it. The CI run on commit 8d9ed61 passed in 46m26s with nothing else running, because synthesis and global placement took about 1.5 times their CPU time of the timing runs (global placement 21m23s), so the machine's speed varies by that much between runs.
+- CI misses its aim of 20 minutes (section CI run time). The landing CI run on commit 2c2e5cf passed in 27m25s. Global placement in the flow through placement is 41% of it. The CI run on commit 8d9ed61 passed in 46m26s with nothing else running, because synthesis and global placement took about 1.5 times their CPU time of the timing runs (global placement 21m23s), so the machine's speed varies by that much between runs.
 - The wire estimates are scaled to the extraction (`flow/scripts/wire_rc.tcl`) by factors measured on r10e2 and fitted on r10's global routes. They leave out coupling on long nets in dense logic, which is why the repair after global routing aims 55 ps past zero; r16's worst slack still fell by 44.3 ps from global routing to sign-off.
 - The reworked tree puts SLVT buffers in the trunk, the H-tree and the taps, where the plan names LVT, because LVT alone stalled at 355 to 360 ps.
 - The relinked chains are longer than the stock ones; a nearest-first order within each leaf was tried on the tree and not carried into a routed run (runs record Planned clock tree).
 - Mutants: the default draw is caught in full. The draw with `--seed 2` catches 30 of 30 and 18 of 20 in control logic (commit 3c8a66b). Its two survivors change nothing at any port. Mutant 102 drops the priority of the pending flag's set over its clear for VF 27, but the clear comes in cycle n+2 after a wrap in cycle n, and another wrap needs four more drops at one a cycle, so the pre-count is 0 at n+1 and at most 1 at n+2 and set and clear never meet. Mutant 103 writes zero to row 0 of the counter file in every core-reset cycle, which the first cycle after reset does anyway, and nothing reads the counter port during reset or before initialization is done.
-- The hand-off views were not built for r19's layouts. `make views` and `make views-check` read r18's views back at SS, TT and FF, and those differed from sign-off by the derates that write_timing_model leaves out (input setup +42.3 ps at SS, median over the ports); the integration guide's figures are r16's and r18's, not r19's, except where it names r19.
 - The power grid's rails and straps on M1, M2 and M5 share those layers with signal wires, which sign-off's frozen check holds together, so the ECO's configuration holds M8 and M9 and the project's `check-frozen-parts` compares every supply shape and every macro's place with the base.
 
 ## Using the repository
@@ -77,7 +75,7 @@ Tools the project needs: `signoff` (the sign-off command; only its SIGNOFF PASS 
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow by stage, in `build/flow`; `make final` ends with the GDS. NUM_CORES (4) sets the threads up to global routing, ROUTE_THREADS (10) those of detailed routing and the ECO stages |
 | `make eco-src` | a copy of the sources with the loopback ECO's patches (`eco/`) applied, and a design description for its bench |
 | `make eco-synth` | the patched RTL synthesized as the flow does, into `build/eco/1_synth.v`, the ECO's reference for equivalence |
-| `make eco-functional` | the loopback ECO (`flow/scripts/eco_functional.tcl`) on the base layout, in the variant `eco_functional`: the CONTROL flop on the axil_clk leaf nearest the loop with its decodes by the register file's registers; the test of the mask against the frame's source VF registers (resized to SDFHx4, their base loads behind a buffer) and an OA31 on each decision gate's earlier input; threshold swaps on any failing paths (ECO_SWAPS, 300); incremental routing, fill, the final report and GDS. `make eco-functional-size` then sizes cells up on its remaining setup misses (variant `eco_functional2`, the ECO revision) |
+| `make eco-functional` | the loopback ECO (`flow/scripts/eco_functional.tcl`) on the base layout, in the variant `eco_functional`: the CONTROL flop on the axil_clk leaf nearest the loop with its decodes by the register file's registers; the test of the mask against the frame's source VF registers (resized to SDFHx4, their base loads behind a buffer) and an OA31 on each decision gate's earlier input; threshold swaps on any failing paths (ECO_SWAPS, 300); incremental routing, fill, the final report and GDS. `make eco-functional-size` then sizes cells up or swaps them to SLVT on every path with less than 30 ps of setup slack (variant `eco_functional2`, the ECO revision) |
 | `make eco-cut-points` | the slow corner's slack, arrival and loads at each net or pin where the loopback suppression could cut in, on the base's routed layout (`build/eco/cut_points.log`) |
 | `make eco1`, `make eco`, `make eco0` | the ECO stage on the routed database (`flow/scripts/eco.tcl`): `eco1` repairs slew and capacitance only and gives the base layout; `eco` adds a second round with timing repair; `eco0` is a round without edits that must give the layout back |
 | `make views-all` | both revisions' hand-off views in `build/views/base` and `build/views/eco` (GDS, abstract LEF, Liberty at SS, TT and FF each from a session of its own, SPEF per corner, netlist, mode SDC), each read back against its own sign-off run; `make views` and `make views-check` do one revision |
