@@ -190,7 +190,28 @@ rest swapped to SLVT). The hand-off views of r19e and r19f4 were built with
 ``make views`` and read back with ``make views-check`` against each revision's
 sign-off run: both pass at SS, TT and FF, with the base's median differences
 from sign-off +42.3 ps (input setup) and -30.7 ps (output setup) at SS. The
-runs were made one by one in the working checkout's build folder, not as one
-``make signoff`` from a clean clone. Sign-off's frozen check
+runs were made one by one in the working checkout's build folder. The
+release run from a clean clone (r20, below) repeated them up to the ECO's
+sizing round. Sign-off's frozen check
 held the grid only on M8 and M9 (``check-frozen-parts`` holds the rest), and
 the ECO bench's decision-cycle cases assume an always-ready sink.
+
+Release run from a clean clone
+------------------------------
+
+``make signoff`` ran from a clean clone of commit a856168 in a build folder
+that started empty (r20), on the same thread counts as r19. Its global-route
+log matches r19's line by line apart from run times. The databases' bytes match
+r19's up to the tree and differ from global routing on, but the routed base's DEF,
+netlist and SPEF equal r19's and r19e's apart from their header lines. The base
+revision's sign-off gave the same figures as r19e's, all 105 of them except the
+simulator's run time::
+
+   SIGNOFF PASS ulysses_mcr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check was not applicable in the clone's folder. The run's project
+checks on the base passed. Its ECO half rebuilt the loopback stage with r19f's
+DEF, netlist and SPEF (-14.9 ps on the flow's
+extraction, as in r19f). The sizing round had not finished when the session
+ended, so r20 has no sign-off of the ECO revision, whose figures are r19f4's.
+
