@@ -210,8 +210,7 @@ simulator's run time::
    SIGNOFF PASS ulysses_mcr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The lock check was not applicable in the clone's folder. The run's project
-checks on the base passed. Its ECO half rebuilt the loopback stage with r19f's
-DEF, netlist and SPEF (-14.9 ps on the flow's
-extraction, as in r19f). The sizing round had not finished when the session
-ended, so r20 has no sign-off of the ECO revision, whose figures are r19f4's.
-
+checks on the base passed. Its ECO half rebuilt the loopback stage and the
+sizing round with r19f's and r19f4's DEF, netlist and SPEF, apart from their
+header lines. The ECO revision's sign-off and project checks had not run when
+the session ended, so its figures are r19f4's.

@@ -131,5 +131,6 @@ r19e, routed, on the flow's extraction with the functional constraints, and
 r19f2 the sizing round on it. r19f4 is the sizing round again, with a setup
 margin of 30 ps, and gives sign-off's figures of the ECO revision. r20 is
 ``make signoff`` from a clean clone of a856168, with the base revision's
-sign-off figures; its ECO half had not finished when the session ended. For r7 to r9 the slack is the flow's after its
+sign-off figures; its ECO half rebuilt r19f4's layout, and its sign-off had not
+run when the session ended. For r7 to r9 the slack is the flow's after its
 repair at the tree stage, since their global routing ran no repair.

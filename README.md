@@ -6,7 +6,7 @@ Ulysses-MCR is the receive multicast and broadcast replication engine of one 200
 
 ## Release 1.2
 
-Run r19 built both revisions in a build folder that started empty: `make final` at commit e3bd781 (synthesis to global routing on 4 threads, detailed routing on 10), then the targets that `make signoff` runs, one by one and some side by side, with the scripts and settings of commit 2685b1b (`make eco1`, `make eco-functional`, the base's sign-off run with `--record`, and the project checks). The ECO revision's sizing round (`make eco-functional-size`, r19f4), its sign-off run with `--record`, its project checks and both revisions' views ran with the settings of commit 53a291c, which sizes for 30 ps of setup margin. Later commits change only documents and records. A `make signoff` from a clean clone of commit a856168 (run r20) rebuilt the base layout with r19e's DEF, netlist and SPEF and gave SIGNOFF PASS with r19e's figures, and its project checks passed. Its ECO half rebuilt the loopback stage with r19f's DEF, netlist and SPEF, and its sizing round had not finished when the session ended, so the ECO revision's figures come from the step-by-step runs (r19f4). The base layout is new: it places the frame's source VF registers beside the pick loop's mask and leaves consume_credit's paths 100 ps for the loopback ECO's gate (specification, ECO provision), so that the ECO now keeps the source VF's decision cycle, as the requirements describe.
+Run r19 built both revisions in a build folder that started empty: `make final` at commit e3bd781 (synthesis to global routing on 4 threads, detailed routing on 10), then the targets that `make signoff` runs, one by one and some side by side, with the scripts and settings of commit 2685b1b (`make eco1`, `make eco-functional`, the base's sign-off run with `--record`, and the project checks). The ECO revision's sizing round (`make eco-functional-size`, r19f4), its sign-off run with `--record`, its project checks and both revisions' views ran with the settings of commit 53a291c, which sizes for 30 ps of setup margin. Later commits change only documents and records. A `make signoff` from a clean clone of commit a856168 (run r20) rebuilt the base layout with r19e's DEF, netlist and SPEF and gave SIGNOFF PASS with r19e's figures, and its project checks passed. Its ECO half rebuilt the ECO revision with r19f4's DEF, netlist and SPEF, but its sign-off had not run when the session ended, so the ECO revision's figures come from the step-by-step runs (r19f4). The base layout is new: it places the frame's source VF registers beside the pick loop's mask and leaves consume_credit's paths 100 ps for the loopback ECO's gate (specification, ECO provision), so that the ECO now keeps the source VF's decision cycle, as the requirements describe.
 
 | Revision | Sign-off command | Project checks | Signed off |
 |---|---|---|---|
