@@ -336,7 +336,10 @@ evenly across them.
 Revisions
 ---------
 
-Release 1.2 holds two revisions of the block, both built by run r19.
+Release 1.2 holds two revisions of the block, both built by run r19. The
+release run r21 (``make signoff`` from a clean checkout) built them again
+with the same DEF, netlist and SPEF, apart from their header lines, and
+signed off both.
 
 ==========  ==========================================  ======================
 Revision    Content                                     Views

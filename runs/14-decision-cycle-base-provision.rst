@@ -214,3 +214,62 @@ checks on the base passed. Its ECO half rebuilt the loopback stage and the
 sizing round with r19f's and r19f4's DEF, netlist and SPEF, apart from their
 header lines. The ECO revision's sign-off and project checks had not run when
 the session ended, so its figures are r19f4's.
+
+Release run r21
+---------------
+
+``make signoff`` ran from a clean clone of commit 6e2e115, in a build folder
+that started empty and beside the lock, on the Makefile's thread counts (4 up
+to global routing and for sign-off at ``-j 4``, 10 for detailed routing and
+the ECO stages). It ran to its end and exited with status 0 after 6h29m
+(02:17 to 08:46). Nothing else ran on the machine, and the run was slower
+than r20 on the same thread counts: detailed routing took 3,879 s against
+2,799 s, global routing 35 minutes against 26.
+
+==========================================  ==========
+Step of ``make signoff``                    Time
+==========================================  ==========
+``make final`` (synthesis to GDS)           2h18m
+``make eco1`` (slew and capacitance round)  48m
+Base sign-off with ``--record``             54m
+Base project checks                         17m
+ECO sources, synthesis and loopback stage   43m
+Sizing round (``eco-functional-size``)      35m
+ECO sign-off with ``--record``              44m
+ECO project checks                          12m
+==========================================  ==========
+
+The routed base's DEF, netlist and SPEF, and those of the slew and
+capacitance round, equal r19's and r19e's apart from their header lines. The
+round's first incremental route stopped on DRT-1231, as in r20, and its second
+route, with every wire destroyed and the guides kept, routed clean. The base
+revision's sign-off gave all 105 figures of r19e's except the simulator's run
+time::
+
+   SIGNOFF PASS ulysses_mcr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clone sat beside the lock, so the lock check ran and passed (r20 counted
+27 checks without it). The base's project checks passed with r19e's figures:
+16 chains and 12,572 flops shifted, core_clk 307.1 ps with 62.2 ps of skew and
+axil_clk 293.2 ps with 28.5 ps at the slow corner, clock slew at most 73.0 ps,
+SLVT 7.98%, and four-state on the RTL and the netlist.
+
+The run's ECO half rebuilt the loopback stage, which reads -14.9 ps on the
+flow's extraction as r19f did, and the sizing round (+4.0 ps, as r19f4), with
+r19f's and r19f4's DEF, netlist and SPEF apart from their header lines. The
+ECO revision's sign-off gave all 111 figures of r19f4's except the
+simulator's run time (setup +4.0 ps at SS, hold +4.6 ps at FF, 145 cells
+added, 42 of the 300 moved or resized)::
+
+   SIGNOFF PASS ulysses_mcr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its project checks passed, ``check-frozen-parts`` included: 16 chains and
+12,573 flops shifted (chain 15 with 282, non-inverting), core_clk 309.7 ps
+with 64.8 ps of skew and axil_clk 293.3 ps with 28.5 ps at the slow corner,
+clock slew at most 75.3 ps, SLVT 8.21% (5,158 of 62,816 cells), four-state on
+the patched RTL and on the ECO netlist, and 12 macros and 205,529 supply
+shapes unchanged from the base.
+
+Both sign-off runs with ``--record`` left ``runs/signoff.csv`` unchanged, since
+their figures equal r19e's and r19f4's. ``make signoff`` does not build the
+hand-off views, so those of r19e and r19f4 stand for r21's equal layouts.

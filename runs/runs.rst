@@ -72,6 +72,9 @@ r19f4  sizing round on r19f for 30 ps of    sign-off    +4.0       0          +4
        setup margin (ECO revision)
 r20    release 1.2: make signoff from a     sign-off    +20.6      0          +4.8       0         0       22,937
        clean clone of a856168, base
+r21    release 1.2: make signoff from a     sign-off    +20.6      0          +4.8       0         0       22,937
+       clean clone of 6e2e115, base
+r21f   ECO revision of r21                  sign-off    +4.0       0          +4.6       0         0       22,963
 =====  ===================================  ==========  =========  =========  =========  ========  ======  ==========
 
 Records, by title: Trial placement at 943 ps (r0 to r2); Clock tree trials
@@ -86,7 +89,7 @@ read ahead and the repair margin at global routing (r15, r16); Loopback
 suppression ECO on r14 (r14f); Loopback ECO on the signed-off base (r16f1 to
 r16f5, r17, r17f); Loopback ECO at the mask load (r18, r18f1, r18f); Loopback
 ECO in the decision cycle, on a base that leaves room for it (r19 to r19f4,
-r20). The DRC count
+r20, r21, r21f). The DRC count
 of r6 is the router's markers after its first pass, that of r7 and r8 after
 their tenth and that of r9 after its 43rd; none was the last. r9s is the
 sign-off run (slack from sign-off's timing, slow and fast corner; DRC count
@@ -132,5 +135,7 @@ r19f2 the sizing round on it. r19f4 is the sizing round again, with a setup
 margin of 30 ps, and gives sign-off's figures of the ECO revision. r20 is
 ``make signoff`` from a clean clone of a856168, with the base revision's
 sign-off figures; its ECO half rebuilt r19f4's layout, and its sign-off had not
-run when the session ended. For r7 to r9 the slack is the flow's after its
+run when the session ended. r21 is ``make signoff`` from a clean clone of 6e2e115,
+run to its end, with the base revision's sign-off figures, and r21f the ECO
+revision that the same run built and signed off. For r7 to r9 the slack is the flow's after its
 repair at the tree stage, since their global routing ran no repair.

@@ -6,22 +6,22 @@ Ulysses-MCR is the receive multicast and broadcast replication engine of one 200
 
 ## Release 1.2
 
-Run r19 built both revisions in a build folder that started empty: `make final` at commit e3bd781 (synthesis to global routing on 4 threads, detailed routing on 10), then the targets that `make signoff` runs, one by one and some side by side, with the scripts and settings of commit 2685b1b (`make eco1`, `make eco-functional`, the base's sign-off run with `--record`, and the project checks). The ECO revision's sizing round (`make eco-functional-size`, r19f4), its sign-off run with `--record`, its project checks and both revisions' views ran with the settings of commit 53a291c, which sizes for 30 ps of setup margin. Later commits change only documents and records. A `make signoff` from a clean clone of commit a856168 (run r20) rebuilt the base layout with r19e's DEF, netlist and SPEF and gave SIGNOFF PASS with r19e's figures, and its project checks passed. Its ECO half rebuilt the ECO revision with r19f4's DEF, netlist and SPEF, but its sign-off had not run when the session ended, so the ECO revision's figures come from the step-by-step runs (r19f4). The base layout is new: it places the frame's source VF registers beside the pick loop's mask and leaves consume_credit's paths 100 ps for the loopback ECO's gate (specification, ECO provision), so that the ECO now keeps the source VF's decision cycle, as the requirements describe.
+Run r21 is one `make signoff` from a clean clone of commit 6e2e115, in a build folder that started empty, with the Makefile's thread counts (4 up to global routing and for sign-off, 10 for detailed routing and the ECO stages). It built the base layout (`make final`, then `make eco1`), ran the base's sign-off with `--record` and its project checks, then built the ECO revision (`make signoff-eco`: the patched sources and their synthesis, the loopback stage and its sizing round), ran its sign-off with `--record` and its project checks, `check-frozen-parts` included. It ran to its end in 6h29m and exited with status 0. Later commits change only documents and records.
 
 | Revision | Sign-off command | Project checks | Signed off |
 |---|---|---|---|
-| Base (r19e) | SIGNOFF PASS, 28 checks passed | PASS | yes |
-| ECO (r19f4) | SIGNOFF PASS, 29 checks passed | PASS | yes |
+| Base (r21) | SIGNOFF PASS, 28 checks passed | PASS | yes |
+| ECO (r21f) | SIGNOFF PASS, 29 checks passed | PASS | yes |
 
-The base revision is r19's routed layout after one ECO round that repairs slew and capacitance only (`make eco1`, 29 cells changed), because the routed layout had 4 pins over the slew limit at the slow corner and 28 at the fast one. The ECO revision is the loopback stage on that layout (r19f), followed by a round that sizes cells up on its paths with less than 30 ps of setup slack without adding any (r19f4), since r19f missed setup by 14.9 ps on the flow's extraction. The shift mode now times scan_en, whose worst path (4,548.7 ps of slack at SS) is the mode's worst. The hand-off views of both revisions are built and read back against their sign-off runs (`make views-all`).
+The base revision is the routed layout after one ECO round that repairs slew and capacitance only (`make eco1`, 29 cells changed), because the routed layout has 4 pins over the slew limit at the slow corner and 28 at the fast one. The ECO revision is the loopback stage on that layout, followed by a round that sizes cells up on its paths with less than 30 ps of setup slack without adding any, since the stage alone misses setup by 14.9 ps on the flow's extraction. The shift mode times scan_en, whose worst path (4,548.7 ps of slack at SS) is the mode's worst. The base layout places the frame's source VF registers beside the pick loop's mask and leaves consume_credit's paths 100 ps for the loopback ECO's gate (specification, ECO provision), so that the ECO keeps the source VF's decision cycle, as the requirements describe. Both revisions' DEF, netlist and SPEF equal those of runs r19e and r19f4 apart from their header lines, so the hand-off views built from those runs (`make views-all`) and the integration guide's figures stand for r21's layouts.
 
 The stages of the earlier ECO form, which cleared the source VF's bit at the mask load, stay in the tree outside the build: `flow/scripts/mask_load.tcl` runs with `flow/scripts/eco_functional.tcl` at commit 260526c.
 
 ## Targets and results
 
-Base figures come from run r19e's sign-off and project checks, ECO figures from r19f4's; `runs/signoff.csv` holds both revisions' sign-off figures. Earlier runs and their commits are in the runs table.
+Base figures come from run r21's sign-off and project checks, ECO figures from those of its ECO revision (r21f); `runs/signoff.csv` holds both revisions' sign-off figures. Earlier runs and their commits are in the runs table.
 
-| Target | Specification | Base (r19e) | ECO (r19f4) |
+| Target | Specification | Base (r21) | ECO (r21f) |
 |---|---|---|---|
 | Setup, slow corner (SS 0.63 V 100 C) | no violation at 943 ps | +20.6 ps (func), u_credit_bank.port_vf[3] to decode_base[2]; TT +163.7 ps, FF +207.6 ps; shift mode +4,548.7 ps, from scan_en | +4.0 ps (func), u_pick.desc_src[5] through the loopback test to u_credit_bank.decode_base[5]; TT +163.2 ps, FF +207.1 ps; shift mode +4,545.6 ps, from scan_en |
 | Hold | no violation | +4.8 ps at the fast corner (func and shift), +15.0 ps at TT, +20.7 ps at SS | +4.6 ps at the fast corner (func and shift), +15.4 ps at TT, +20.9 ps at SS |
@@ -48,7 +48,7 @@ NUM_VF was set to 96 after the first synthesis: it is the value in the allowed r
 
 ## Status
 
-Closed: the specification, interface and design review, the reference model, the RTL of every unit, the testbench with twelve runs that passes on the RTL and on both netlists, mutants and coverage, constraints for the func and shift modes, the flow from synthesis to GDS (scan swap and stitching, the planned clock tree with the chains relinked leaf by leaf, timing repair at both corners after the tree and after global routing, routing, fill and the GDS), the base revision's sign-off (SIGNOFF PASS in r19e), the ECO's specification, patches, stage, sign-off configuration and sign-off (SIGNOFF PASS in r19f4), both revisions' hand-off views (`make views-all`) and the integration guide.
+Closed: the specification, interface and design review, the reference model, the RTL of every unit, the testbench with twelve runs that passes on the RTL and on both netlists, mutants and coverage, constraints for the func and shift modes, the flow from synthesis to GDS (scan swap and stitching, the planned clock tree with the chains relinked leaf by leaf, timing repair at both corners after the tree and after global routing, routing, fill and the GDS), the base revision's sign-off (SIGNOFF PASS in r21), the ECO's specification, patches, stage, sign-off configuration and sign-off (SIGNOFF PASS in r21f), both revisions' hand-off views (`make views-all`) and the integration guide.
 
 The RTL was frozen at commit d927f60 and changed twice since, each time for a reason from the flow's reports. Commit a78f306 lets the egress pointers and counts form both next values, since m_axis_tready chose the pop ahead of the count adders (r10 to r13). Commit 8fbb1a0 reads the credit bank's returned credit a cycle ahead of its add and forwards a take or an add on the same credit in the cycle between, since r14's setup miss ran through the 96-way read, the add and the fan-out in one cycle (runs record Credit-bank gap between global and detailed routing). The credit bank's change is proved against the bank of a78f306 (`make prove-credit-bank`, unbounded, at four VFs) and was read once before it was built (design review, rows C1 to C4).
 
@@ -56,7 +56,7 @@ Open:
 
 - Not tested in the ECO revision: a CONTROL write while a frame stalls in the loop on a full copy queue, a register reset while a frame is in the loop (design review, rows L4 and L5), and sink backpressure in the bench's decision-cycle cases, which assume one-beat copies and an always-ready sink. That bench case's edges were set from the base pipeline's latency, so a change of that latency would also fail it.
 - The resets run checks that DROP_HI reads 0 after a register reset, but no counter there passes 2^32, so a reset that kept the snapshot would pass too. The limits run preloads a counter near 2^32 for the DROP_LO check at or above NUM_VF, and the same preload would serve the resets run.
-- CI misses its aim of 20 minutes (section CI run time). The landing CI run on commit 2c2e5cf passed in 27m25s. Global placement in the flow through placement is 41% of it. The CI run on commit 8d9ed61 passed in 46m26s with nothing else running, because synthesis and global placement took about 1.5 times their CPU time of the timing runs (global placement 21m23s), so the machine's speed varies by that much between runs.
+- CI misses its aim of 20 minutes (section CI run time). The landing CI run on commit 6e2e115 passed in 32m20s. The one on commit 2c2e5cf passed in 27m25s, 41% of it in the global placement of the flow through placement. The CI run on commit 8d9ed61 passed in 46m26s with nothing else running, because synthesis and global placement took about 1.5 times their CPU time of the timing runs (global placement 21m23s), so the machine's speed varies by that much between runs.
 - The wire estimates are scaled to the extraction (`flow/scripts/wire_rc.tcl`) by factors measured on r10e2 and fitted on r10's global routes. They leave out coupling on long nets in dense logic, which is why the repair after global routing aims 55 ps past zero; r16's worst slack still fell by 44.3 ps from global routing to sign-off.
 - The reworked tree puts SLVT buffers in the trunk, the H-tree and the taps, where the plan names LVT, because LVT alone stalled at 355 to 360 ps.
 - The relinked chains are longer than the stock ones; a nearest-first order within each leaf was tried on the tree and not carried into a routed run (runs record Planned clock tree).
